@@ -1,0 +1,258 @@
+Bormio-CMP interface
+====================
+
+This is what is seen at the ports and registers of ``bormio_cmp``. The formats, the display
+pipeline and the re-encode arithmetic are in the specification (doc/plan.rst).
+
+Ports
+-----
+
+All functional buses are on the west edge, north to south in the order of this table, each bus in
+ascending bit order with its controls first. APB, clocks, resets, interrupt and scan are on the
+north edge, west to east in table order. Every input lands in a register and every output leaves
+one.
+
+Pixel and drive
+~~~~~~~~~~~~~~~
+
+================  ===  ====  =====================================================
+Port              Dir  Bits  Meaning
+================  ===  ====  =====================================================
+pix_valid         in   1     pixel present
+pix_sof           in   1     first pixel of a frame (with pix_sol)
+pix_sol           in   1     first pixel of a line
+pix_data          in   36    gamma codes: R 11:0, G 23:12, B 35:24
+drv_valid         out  1     pix_valid 12 cycles late
+drv_sof           out  1     pix_sof 12 cycles late
+drv_sol           out  1     pix_sol 12 cycles late
+drv_data          out  36    drive codes, same layout
+================  ===  ====  =====================================================
+
+The pixel interface has no back-pressure. Pixels sampled while the clk domain is in reset are
+dropped.
+
+AXI4 master
+~~~~~~~~~~~
+
+======================================================  =====================================
+Ports                                                   Use
+======================================================  =====================================
+axi_awid[3:0] awaddr[31:0] awlen[7:0] awsize[2:0]       write address; ID 1, size 3, INCR
+awburst[1:0] awvalid, axi_awready (in)
+axi_wdata[63:0] wstrb[7:0] wlast wvalid, axi_wready     write data
+axi_bid[3:0] bresp[1:0] bvalid (in), axi_bready         write response; bready is high out of
+                                                        reset
+axi_arid[3:0] araddr[31:0] arlen[7:0] arsize[2:0]       read address; ID 0 fetch, 1 re-encoder
+arburst[1:0] arvalid, axi_arready (in)
+axi_rid[3:0] rdata[63:0] rresp[1:0] rlast rvalid (in),  read data; rready is high out of reset
+axi_rready
+======================================================  =====================================
+
+Every burst is 16 or 8 beats of 8 bytes, aligned to its size. Read data of IDs 0 and 1 may
+interleave. A read beat whose ID has no burst outstanding, and a write response with no write
+outstanding, are taken and dropped and set EVENTS.STRAY_BEAT. A write burst's data beats follow its
+address, in order, with no other burst in between.
+
+Sense link
+~~~~~~~~~~
+
+==========  ===  ====  ===========================================================
+Port        Dir  Bits  Meaning
+==========  ===  ====  ===========================================================
+sns_valid   in   1     value present
+sns_ready   out  1     high while a job is receiving or the link is draining
+sns_last    in   1     last value of a strip
+sns_data    in   16    sensed value, signed, in the map's units
+==========  ===  ====  ===========================================================
+
+A value is taken in a cycle with both ``sns_valid`` and ``sns_ready`` high.
+
+APB
+~~~
+
+=============  ===  ====  ====================================================
+Port           Dir  Bits  Meaning
+=============  ===  ====  ====================================================
+apb_psel       in   1
+apb_penable    in   1
+apb_pwrite     in   1
+apb_paddr      in   12    byte address; bits 1:0 are ignored
+apb_pwdata     in   32
+apb_prdata     out  32    valid with apb_pready
+apb_pready     out  1     ends the access phase
+apb_pslverr    out  1     valid with apb_pready
+=============  ===  ====  ====================================================
+
+Every access has wait states while the request crosses into clk and back. ``apb_pready`` is high
+for exactly one cycle of each access phase.
+
+Clocks, resets, interrupt and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ===  ====  =============================================================
+Port        Dir  Bits  Meaning
+==========  ===  ====  =============================================================
+clk         in   1     core clock, 100 MHz
+pclk        in   1     APB clock, 50 MHz, asynchronous to clk
+rst_n       in   1     clk domain reset, active low, asynchronous assert
+presetn     in   1     pclk domain reset, active low, asynchronous assert
+irq         out  1     level: any EVENTS bit whose IRQ_EN bit is set (clk)
+scan_en     in   1     scan shift enable, also the clock gates' test enable
+test_mode   in   1     bypasses the reset synchronizers
+scan_in     in   8     chain inputs
+scan_out    out  8     chain outputs (low in functional mode before stitching)
+==========  ===  ====  =============================================================
+
+Registers
+---------
+
+All registers are 32 bits at 4-byte addresses. An access to an address not listed here ends
+with PSLVERR, reads 0 and changes nothing. Writes to read-only bits are ignored.
+
+==============  =======  ======  ===================================================
+Address         Name     Access  Reset
+==============  =======  ======  ===================================================
+0x000           CTRL     RW      0x0000_0000
+0x004           STATUS   RO      see below
+0x008           EVENTS   W1C     0x0000_0000
+0x00C           IRQ_EN   RW      0x0000_00FF
+0x010           JOB      RW      0x0000_0000
+0x014           CMD      WO      reads 0
+0x018           PROGRESS RO      0x0000_0000
+0x01C           ID       RO      0x0B0C_0100 + K
+0x020 + 4 m     MAP_BASE RW      0x0000_0000, one for each map m = 0 to 5
+0x400 - 0x7FC   GRID0    RW      SRAM, threshold points, word (paddr >> 2) & 255
+0x800 - 0xBFC   GRID1    RW      SRAM, gain points, word (paddr >> 2) & 255
+==============  =======  ======  ===================================================
+
+CTRL
+~~~~
+
+====  =======  =====================================================================
+Bit   Name     Meaning
+====  =======  =====================================================================
+0     DISP_EN  display compensation enable; setting it starts the fetcher at strip 0
+1     RENC_EN  re-encoder enable; clearing it aborts a job
+====  =======  =====================================================================
+
+Clearing an enable is a request: the unit finishes the AXI bursts it has started and then sets its
+idle bit. Setting an enable while the unit is not yet idle is accepted, and takes effect once it is.
+
+STATUS
+~~~~~~
+
+====  ===========  ================================================================
+Bit   Name         Meaning
+====  ===========  ================================================================
+0     DISP_IDLE    display side disabled, with no fetch burst outstanding
+1     RENC_IDLE    no job running, and no re-encoder burst outstanding
+2     COMP_ACTIVE  the display path is compensating the current frame
+3     SENSE_BUSY   a job is receiving, or its values are still being read
+4     JOB_BUSY     a job is between its arm and its end
+5     DRAINING     the sense link is being drained
+====  ===========  ================================================================
+
+After ``rst_n`` STATUS reads 0x0000_0003.
+
+EVENTS
+~~~~~~
+
+Each bit is sticky, is cleared by writing 1, and drives ``irq`` while its IRQ_EN bit is set. An event
+in the same cycle as a clearing write leaves the bit set.
+
+====  ===========  ================================================================
+Bit   Name         Set by
+====  ===========  ================================================================
+0     UNDERRUN     a strip not loaded when its first line starts
+1     FETCH_ERR    RRESP other than OKAY on a fetch beat
+2     SYNC_ERR     a line not 960 long, or pix_sof or pix_sol out of place
+3     STRAY_BEAT   a read beat or write response with nothing outstanding for its ID
+4     SENSE_ERR    sns_last on a value other than 3,840, or value 3,840 without it
+5     RENC_RD_ERR  RRESP other than OKAY on an old-code read
+6     RENC_WR_ERR  BRESP other than OKAY
+7     JOB_DONE     a job ended normally, after its last write response
+====  ===========  ================================================================
+
+IRQ_EN
+~~~~~~
+
+Bits 7:0 enable the EVENTS bits of the same number onto ``irq``.
+
+JOB
+~~~
+
+=======  ======  =============================
+Bits     Name    Range
+=======  ======  =============================
+2:0      MAP     0 to 5
+12:4     STRIP   0 to 269
+24:16    WEIGHT  0 to 256
+=======  ======  =============================
+
+A write with any field out of range ends with PSLVERR and changes nothing.
+
+CMD
+~~~
+
+====  =========  ======================================================================
+Bit   Name       Action
+====  =========  ======================================================================
+0     ARM        latch JOB and start receiving a strip. Refused with PSLVERR while
+                 RENC_EN is clear, SENSE_BUSY is set or DRAINING is set
+1     ABORT      stop the running job; drain the sense link if a strip is in progress
+2     DRAIN_END  end a drain at once
+====  =========  ======================================================================
+
+ABORT takes precedence over ARM in one write, and an ABORT with no job does nothing.
+
+PROGRESS
+~~~~~~~~
+
+Bits 7:0 give the number of blocks of the current job whose codes have been computed (0 to 240,
+held after the job ends). Bits 24:16 give the strip being shown.
+
+MAP_BASE
+~~~~~~~~
+
+Bits 31:10 hold the map's 1 KB-aligned base address in DRAM. Bits 9:0 read 0. A new base is used
+from the next burst that the fetcher or re-encoder issues.
+
+Base-grid windows
+~~~~~~~~~~~~~~~~~
+
+GRID0 and GRID1 are the two base-grid SRAMs, one word each 4 bytes. Reads are taken at any time and
+return the stored word. Writes are taken only while STATUS.DISP_IDLE and STATUS.RENC_IDLE are both
+set. Otherwise they end with PSLVERR and change nothing. The grid SRAMs are not initialised: software
+writes all 256 words of both before it first sets DISP_EN or arms a job.
+
+Where requests meet
+-------------------
+
+================================================  =================================================
+Case                                              Outcome
+================================================  =================================================
+Fetch and write-back on the same 128 B            The write burst waits until the fetch burst has
+                                                  all its data. Each block shows its old or its
+                                                  new code, whole.
+Fetch and re-encoder reads in the same cycle      Order is free. Both complete, and data is routed
+                                                  by RID.
+APB write to a base grid while decode or the      PSLVERR, nothing written.
+re-encoder may read it
+APB read of a base grid during decode             Taken; returns the stored word.
+Decode and re-encoder on base-grid port 1         Order is free. Decode goes first; the
+                                                  re-encoder waits.
+ARM while a job is receiving or being read        PSLVERR, JOB not latched.
+ARM while the previous job writes back            Taken. The new job starts once the previous
+                                                  one ends.
+ABORT in the cycle that a job ends                Order is free: JOB_DONE is set or not, and
+                                                  RENC_IDLE follows.
+Event in the cycle of its clearing write          The bit stays set.
+MAP_BASE write while a strip loads                Order is free among the bursts not yet issued.
+rst_n during an APB transfer                      PSLVERR. The access happens once before the
+                                                  reset, or not at all.
+presetn during an APB transfer                    The transfer is abandoned. The access happens
+                                                  once or not at all.
+rst_n during an AXI burst                         The DRAM port is reset with it. Bursts are
+                                                  abandoned.
+rst_n during a sense strip                        The front end's link is reset with it.
+================================================  =================================================

@@ -1,0 +1,395 @@
+Bormio-CMP specification
+========================
+
+Bormio-CMP compensates OLED TFT threshold and mobility for one 960-column half of a
+1920x1080, 60 Hz panel. Each pixel's three 12-bit gamma codes enter on the west edge and
+leave exactly 12 cycles later as drive codes. Each code is multiplied by its subpixel's
+mobility gain, offset by its threshold and clamped. The six parameter maps are decoded on
+the fly from codes in DRAM and an on-chip base grid. A sensing path takes one measured strip
+at a time and writes back better codes.
+
+The block is one flat level, ``bormio_cmp``, on sky130hd with twelve kit SRAMs. The ports and
+registers are given in the interface specification (doc/interface.rst). The Python reference
+model in ``model/`` follows this document bit for bit.
+
+Map formats
+-----------
+
+Maps and values
+~~~~~~~~~~~~~~~
+
+There are six maps, numbered as below. A map value is 12 bits for each subpixel.
+
+===  ==========  ======  ======================================================
+Map  Parameter   Colour  Value
+===  ==========  ======  ======================================================
+0    threshold   R       signed two's complement, -2048 to 2047, drive-code LSBs
+1    threshold   G       as map 0
+2    threshold   B       as map 0
+3    gain        R       unsigned Q1.11, 0 to 4095 (2048 is 1.0)
+4    gain        G       as map 3
+5    gain        B       as map 3
+===  ==========  ======  ======================================================
+
+``sat(v)`` below means saturation to the map's range: -2048 to 2047 for a threshold map and
+0 to 4095 for a gain map. ``>>>`` is an arithmetic shift right (floor division by a power of
+two) and ``<<`` on a negative number is multiplication by the power of two.
+
+Pixel position
+~~~~~~~~~~~~~~
+
+A pixel has column ``x`` (0 to 959) and row ``y`` (0 to 1079) in the half panel. Its 4x4 block
+is ``b = x >> 2`` in strip ``s = y >> 2``, with row ``r = y & 3`` and column ``c = x & 3``
+inside the block. A strip is four pixel rows, so there are 270 strips of 240 blocks.
+
+Base grid
+~~~~~~~~~
+
+Each map has 16x16 base points ``P(i, j)`` at column ``64 i`` and row ``72 j`` (i, j = 0 to 15).
+Point 15 of each direction lies just past the panel edge. A base point is 10 bits: signed for a
+threshold map, unsigned for a gain map.
+
+One 32-bit word holds the R, G and B points of one parameter at one grid position. Base grid 0
+holds the threshold points and base grid 1 the gain points, each at word address ``16 j + i``.
+
+=======  ======================
+Bits     Content
+=======  ======================
+9:0      R point
+19:10    G point
+29:20    B point
+31:30    stored, not used
+=======  ======================
+
+The base value of a pixel is bilinear between the four points around it, and is scaled from the
+10-bit point range into the 12-bit value range by the final shift:
+
+.. code-block:: text
+
+   i  = x >> 6            fx = x & 63              (i is 0 to 14)
+   j  = y / 72            fy = y mod 72            (j is 0 to 14)
+   wy = floor(64 fy / 9)                           (0 to 504)
+   v(k) = P(k, j) (512 - wy) + P(k, j + 1) wy      for k = i and i + 1
+   h  = v(i) (64 - fx) + v(i + 1) fx
+   base = (h + 4096) >>> 13
+
+The result lies in -2048 to 2046 for a threshold map and 0 to 4092 for a gain map, so it needs
+no saturation. The vertical step ``v(k)`` depends only on the row, so the display path computes
+it once per grid column and line, ahead of use.
+
+Block code
+~~~~~~~~~~
+
+Every 4x4 block of every map has one 32-bit code. It holds a quantizer setting ``q`` (0 to 7)
+and six kept coefficients ``L0`` to ``L5`` of the block's transform, in zigzag order. Each
+coefficient is a two's complement number.
+
+=======  ===========  ======  ==================================
+Bits     Field        Width   Frequency (u, v) = (row, column)
+=======  ===========  ======  ==================================
+2:0      q            3       quantizer setting, step 16 << q
+9:3      L0           7       (0, 0)
+14:10    L1           5       (0, 1)
+19:15    L2           5       (1, 0)
+23:20    L3           4       (2, 0)
+27:24    L4           4       (1, 1)
+31:28    L5           4       (0, 2)
+=======  ===========  ======  ==================================
+
+The transform is the 4x4 Walsh-Hadamard transform in sequency order:
+
+.. code-block:: text
+
+   H = [ 1  1  1  1 ]
+       [ 1  1 -1 -1 ]
+       [ 1 -1 -1  1 ]
+       [ 1 -1  1 -1 ]
+
+   forward:  Y(u, v) = sum over r, c of H(u, r) E(r, c) H(v, c)
+   inverse:  E(r, c) = sum over u, v of H(u, r) Y(u, v) H(v, c) / 16
+
+Since the quantizer step is ``16 << q``, the inverse of a code needs no division. The decoded
+value of the pixel at (r, c) of a block is:
+
+.. code-block:: text
+
+   R(r, c) = sum over k = 0..5 of H(u_k, r) H(v_k, c) (L_k << q)
+   value   = sat(base + R(r, c))
+
+``R`` lies within +-15,360, so it fits 16 bits.
+
+Quantizer and least-error select
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To encode a block with targets ``T(r, c)`` over bases ``B(r, c)``, the encoder forms the residual
+``E = T - B``, transforms it, and tries all eight settings:
+
+.. code-block:: text
+
+   Y_k   = Y(u_k, v_k)                                         (|Y_k| <= 65,520)
+   L_k   = clamp((Y_k + (8 << q)) >>> (q + 4), -2^(w_k - 1), 2^(w_k - 1) - 1)
+   V(r, c) = sat(B(r, c) + sum over k of H(u_k, r) H(v_k, c) (L_k << q))
+   err(q)  = sum over r, c of (T(r, c) - V(r, c))^2
+
+``w_k`` is the field width of ``L_k`` (7, 5, 5, 4, 4, 4). The new code is the one of least
+``err(q)``. Where two settings tie, the lower ``q`` wins. ``err`` is at most 16 x 4095^2, which
+fits 28 bits unsigned.
+
+Drive calculation
+~~~~~~~~~~~~~~~~~
+
+For each colour, with gamma code ``g`` (12 bits unsigned), threshold ``t`` and gain ``a`` of that
+colour:
+
+.. code-block:: text
+
+   m     = (g a + 1024) >> 11          (0 to 8188)
+   drive = clamp(m + t, 0, 4095)
+
+A neutral map value is threshold 0 and gain 2048, for which ``drive = g``.
+
+DRAM layout
+~~~~~~~~~~~
+
+Each map has its own region, which starts at its 1 KB-aligned map base. Strip ``s`` starts at
+``base + 1024 s`` and holds the 240 codes of its blocks in order, 960 bytes. A 64-bit beat at
+``base + 1024 s + 8 n`` holds code ``2n`` in bits 31:0 and code ``2n + 1`` in bits 63:32.
+
+A strip is read and written as seven 16-beat bursts at offsets 0, 128, ..., 768 and one 8-beat
+burst at offset 896, all INCR with 8-byte beats. Every burst is aligned to its own size, so none
+crosses a 4 KB boundary. The region of a map spans 270 KB.
+
+Display path
+------------
+
+Pixel stream
+~~~~~~~~~~~~
+
+Pixels arrive in raster order, one per cycle at most, with ``pix_valid``. The first pixel of a
+frame carries ``pix_sof`` and ``pix_sol``, and the first pixel of every other line carries
+``pix_sol``. ``pix_data`` holds R in bits 11:0, G in 23:12 and B in 35:24, and ``drv_data`` uses
+the same layout. ``pix_valid`` low is a bubble. Bubbles flow through unchanged, and the stream
+may have no blanking at all, neither between lines nor between frames.
+
+Latency
+~~~~~~~
+
+Every pixel, compensated or not, takes exactly 12 cycles. A pixel that the block samples at a
+rising edge of ``clk`` is on ``drv_*`` for the receiver to sample 12 rising edges later.
+``drv_valid``, ``drv_sof`` and ``drv_sol`` are ``pix_valid``, ``pix_sof`` and ``pix_sol``
+delayed by the same 12 cycles. With ``pix_valid`` low, ``drv_data`` is don't care.
+
+The pipeline has twelve register stages, counted from the input register:
+
+=====  =============================================================================
+Stage  Work
+=====  =============================================================================
+1      Input register. Position counters (x, y), block and grid cell
+2      Strip-store read address taken by the macro (one read a block)
+3      Wrapper capture of the code, which the macro gives after the falling edge
+4      Dequantize (``L_k << q``)
+5-6    Inverse transform for the pixel's (r, c). Horizontal base interpolation
+7      Base plus residual, saturate
+8-10   Gamma times gain, 12 x 12 bits. Stage 8 also carries the map values from the
+       decode logic to the drive calculators, so it holds no more than four adder levels
+11     Plus threshold, clamp to 0 to 4095
+12     Output register
+=====  =============================================================================
+
+Compensation and pass-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the display path is not compensating, ``drv_data`` equals ``pix_data`` 12 cycles late.
+Compensation is either on or off for a whole frame at its start, and is switched only at a
+``pix_sof`` or when it stops for a disable or a sync error.
+
+Compensation starts cleanly:
+
+- Setting CTRL.DISP_EN makes the fetcher load strip 0 of all six maps. Compensation begins at the
+  first ``pix_sof`` after that load has finished. Until then pixels pass uncompensated and no
+  error bit is set.
+- ``rst_n`` clears both enables. Only a later write of CTRL.DISP_EN starts the fetcher, after
+  software has rewritten the map bases and, after power-up, the base grid.
+- After a sync error the display path passes pixels uncompensated and the fetcher restarts as
+  after an enable: it finishes the bursts it has issued, drops the rest of the strip in
+  progress and loads strip 0.
+- Clearing CTRL.DISP_EN stops compensation from the next pixel sampled. The fetcher finishes the
+  bursts it has issued and then sets STATUS.DISP_IDLE. An enable written before that takes
+  effect once the display side is idle.
+
+Strip fetch
+~~~~~~~~~~~
+
+The strip store of each map holds two strips of 256 words: strip ``s`` is at word ``256 (s & 1) + b``.
+While strip ``s`` is shown, the fetcher loads strip ``s + 1`` of all six maps into the other half.
+The load of strip ``s + 1`` starts at the first line of strip ``s`` (row ``4 s``). During strip 269
+the fetcher loads strip 0 of the next frame.
+
+A strip must be loaded before its first line starts. At the first pixel of row ``4 s`` the display
+path takes strip ``s`` of a map as neutral (threshold 0 or gain 2048) for all four rows if:
+
+- its load has not finished (underrun, EVENTS.UNDERRUN), or
+- any beat of its load came back with RRESP other than OKAY (EVENTS.FETCH_ERR).
+
+The fetcher then drops the rest of that strip's load, finishes its issued bursts, and goes on
+with strip ``s + 1``.
+
+Sync checks
+~~~~~~~~~~~
+
+While compensating, the display path counts columns and rows. Any of the following sets
+EVENTS.SYNC_ERR and stops compensation from that pixel on:
+
+- ``pix_sol`` on a pixel whose column count is not 960 (a short line, counting from the previous
+  ``pix_sol``), or a 961st pixel in a line (a long line);
+- ``pix_sof`` anywhere but at the first pixel after row 1079 is complete, or ``pix_sol``
+  on the pixel after row 1079 without ``pix_sof``;
+- ``pix_sof`` without ``pix_sol``.
+
+Compensation then restarts as after an enable.
+
+Re-encoder
+----------
+
+Jobs
+~~~~
+
+Software writes the job (map 0 to 5, strip 0 to 269, weight 0 to 256) to JOB and arms the sense
+buffer with CMD.ARM. An out-of-range field ends the APB write with PSLVERR and leaves JOB as it was.
+The fields are latched at arm. Arming is refused with PSLVERR while CTRL.RENC_EN is clear, while
+the sense link is draining, or until the previous job has finished reading the sense buffer.
+
+The sensing front end then sends exactly 3,840 16-bit values of the strip in raster order (row 0
+columns 0 to 959, then rows 1, 2 and 3), the last with ``sns_last``. A sensed value is a signed
+16-bit number in the map's units. ``sns_last`` on any other value, or value 3,840 without it, sets
+EVENTS.SENSE_ERR. The values are then discarded through the next ``sns_last``, and the job writes
+nothing back and ends.
+
+Once the strip is in, the re-encoder reads the strip's old codes over AXI, decodes each block and
+forms the target:
+
+.. code-block:: text
+
+   D(r, c) = old decoded value
+   S(r, c) = sensed value
+   T(r, c) = sat(D + ((w (S - D)) >>> 8))
+
+It then encodes T as given under Quantizer and least-error select, trying K settings a cycle, and
+writes the new codes back in place. The blend weight ``w`` is 0 to 256, so 256 takes the sensed
+value and 0 keeps the decoded one. The re-encoder handles one block every ``ceil(8 / K)`` cycles.
+K is a parameter of the top, 1 to 4.
+
+Buffers and bursts
+~~~~~~~~~~~~~~~~~~
+
+The re-encoder has two 32-code read buffers. It issues an old-code read only when a buffer is free
+for the whole burst, and writes back in the same bursts as it read (32 codes, the last 16 codes).
+A block whose old code came back with RRESP other than OKAY is not written back: its four byte
+strobes are low, and EVENTS.RENC_RD_ERR is set. A write response other than OKAY sets
+EVENTS.RENC_WR_ERR. At the end of the job, after the last write response, EVENTS.JOB_DONE is set.
+
+Abort and disable
+~~~~~~~~~~~~~~~~~
+
+CMD.ABORT and clearing CTRL.RENC_EN both stop the job. The re-encoder issues no new burst, finishes
+every burst it has started (a write burst with all its beats), and then sets STATUS.RENC_IDLE.
+
+If the sense link has a strip in progress when the job stops, the sense writer keeps ``sns_ready``
+high and discards values through that strip's ``sns_last`` (STATUS.DRAINING), so that the next job
+never takes the aborted job's values. Arming is refused while draining. CMD.DRAIN_END ends a drain
+at once, for a front end whose measurement was never started. The sensing front end's link must be
+reset together with ``rst_n``.
+
+Sharing AXI
+-----------
+
+RREADY is held high whenever the clk domain is out of reset. Each reader issues a read burst only
+when it has room for all of it: the fetcher has four 16-beat buffers and drains each into its strip
+store at one 32-bit word a cycle, and consecutive fetch bursts go to different maps. Read data of
+the two IDs (0 fetch, 1 re-encoder) may interleave and is routed by RID. A beat whose RID has no
+burst outstanding is dropped and sets EVENTS.STRAY_BEAT.
+
+Read requests alternate burst by burst between the fetcher and the re-encoder. The fetcher takes
+absolute priority only when its remaining bursts, at 48 cycles each, would not finish before its
+strip's first line.
+
+The re-encoder holds a write burst while a fetch of the same 128 B is in flight, so the fetch never
+waits and each block shows either its old or its new code.
+
+Units
+-----
+
+=================  =====  ==================================================================
+Unit               Clock  Job
+=================  =====  ==================================================================
+cmp_apb_bridge     pclk,  APB slave, 4-phase request and acknowledge into clk
+                   clk
+cmp_regs           clk    Control, status, map bases, job, events, base-grid window
+cmp_axi_master     clk    64-bit AXI4 master: fetch reads, re-encoder reads and writes
+cmp_strip_fetch    clk    Loads the next strip of all six maps into the strip stores
+cmp_decode (6)     clk    Code read, dequantize, inverse transform, bilinear base, add
+cmp_drive (3)      clk    Gamma times gain, plus threshold, clamp
+cmp_sense_buf      clk    Sense link into the four sense-buffer macros
+cmp_reencode       clk    Blend, forward transform, K candidates, least-error select, write
+cmp_candidate (K)  clk    Quantize, reconstruct and sum sixteen squared errors for one setting
+=================  =====  ==================================================================
+
+Memories, clock gates and synchronizers stand behind the wrappers ``cmp_sram_512x32``,
+``cmp_sram_256x32``, ``cmp_clock_gate``, ``cmp_sync`` and ``cmp_reset_sync``.
+
+Memories
+~~~~~~~~
+
+================  =================================  ============================================
+Instance          Macro                              Use
+================  =================================  ============================================
+strip store 0-5   sky130_sram_2kbyte_1rw1r_32x512_8  port 0 fetch write, port 1 decode read
+base grid 0, 1    sky130_sram_1kbyte_1rw1r_32x256_8  port 0 APB, port 1 decode and re-encoder
+sense buffer 0-3  sky130_sram_2kbyte_1rw1r_32x512_8  port 0 sense write, port 1 re-encoder read
+================  =================================  ============================================
+
+Sense buffer ``r`` holds row ``r`` of the strip, with column ``x`` at word ``x >> 1``, even columns in
+bits 15:0 and odd columns in bits 31:16.
+
+The macros give read data after the falling edge of the clock, so each wrapper captures it in a
+register at the next rising edge. That register is placed at the macro's read-data pins. A 1rw1r
+macro returns undefined data when one port writes the word that the other reads, so the base grid
+is written only while both its readers are idle (see the base-grid window in the interface
+specification).
+
+Clocks, resets and modes
+------------------------
+
+=====  =====  ===================  =====
+Clock  Port   func                 shift
+=====  =====  ===================  =====
+clk    clk    10 ns                40 ns
+pclk   pclk   20 ns, asynchronous  40 ns
+=====  =====  ===================  =====
+
+In mode ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` high.
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each asserts asynchronously and is
+released through its own two-flop synchronizer, which ``test_mode`` bypasses.
+
+- ``rst_n`` alone clears every register of the clk domain (CTRL, map bases, JOB, EVENTS, IRQ_EN to
+  its reset value) and every pipeline valid. The SRAM contents are kept. While it is asserted
+  ``drv_valid``, ``sns_ready``, ``irq`` and every AXI valid and ready are low, pixels are dropped,
+  and an APB transfer completes with PSLVERR and changes nothing.
+- ``presetn`` alone returns the APB side to idle. A transfer in progress is abandoned: the
+  register access behind it happens once or not at all, and never with a partly cleared address
+  or data, because the bridge's payload registers have no reset and change only when a request
+  or a response is launched. ``apb_pready`` is low while it is asserted.
+- The APB side launches a request only while the returned acknowledge is low, so a reset of
+  either side never pairs a new request with an old acknowledge.
+
+Each reset must stay asserted for at least 4 periods of ``pclk`` and 8 of ``clk`` (80 ns with the
+functional clocks), which covers both synchronizers, the handshake and the longest register access.
+``rst_n`` must be asserted together with the reset of the DRAM controller's port, because AXI4 has no
+way to abandon a burst.
+
+Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit in front of each decode
+stream, the drive calculators, the re-encoder and its candidates, the fetcher and the sense writer.
+
+Scan has eight chains, stitched by location after global placement, with lengths within 2%. A lockup
+latch joins the pclk flops to the clk flops in the one chain that holds both.
