@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+They worked concrete cases through it and reported faults that they could show. Their findings
+are kept here under our own identifiers (DR-1 to DR-16 follow the order of the review), together
+with three cases from a second reading of the plan (DR-17 to DR-19). Runs named in the last column
+are runs of the top-level testbench (``+test=NAME``) or records under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 16-beat fetch burst is 32 words for one strip store. Throttling RREADY for it also stalls
+       the re-encoder's interleaved beats.
+     - serious
+     - RREADY held high. Each reader issues a burst only with room for all of it (fetcher four
+       16x64 buffers, re-encoder two 32-code buffers). Consecutive fetch bursts go to different maps.
+     - ``axi_review`` (both IDs interleaved back to back, RREADY never low); ``workload``
+       pixels per cycle
+   * - DR-2
+     - Strict display priority starves the re-encoder (7 to 8 cycles a block instead of 2 at K = 4).
+     - serious
+     - Burst-by-burst round robin, with absolute fetch priority only when the strip would otherwise
+       be late.
+     - ``workload`` (no blanking, job running): pixels per cycle and re-encode cycles per block
+   * - DR-3
+     - Block-by-block write-back keeps a strip's fetch waiting up to 1,912 cycles, so it underruns.
+     - serious
+     - Write-back in 32-code bursts. A write burst waits while a fetch of the same 128 B is in flight.
+     - ``axi_review`` (re-encoding the strip being fetched: no underrun, old or new code per block)
+   * - DR-4
+     - Live SRAM pins face the core edge, with no room for their capture flops.
+     - serious
+     - 60 um channels between macros and 60 um clearance to the core edge on every face.
+     - Floorplan check (clearances, pin sides); trial placement record
+   * - DR-5
+     - 960 B is 7.5 bursts of 128 B, so the burst plan did not give 720 beats.
+     - minor
+     - Seven 16-beat bursts and one 8-beat burst for fetch, old-code reads and write-back.
+     - The bench's AXI slave checks length, alignment and 4 KB on every burst, in every run
+   * - DR-6
+     - ``rst_n`` alone in mid-traffic leaves stale AXI bursts that the next fetch takes as its own.
+     - serious
+     - ``rst_n`` is asserted with the DRAM port's reset (integration rule). A beat with no burst
+       outstanding is dropped and sets STRAY_BEAT.
+     - ``resets`` (slave reset with ``rst_n``); ``axi_review`` (stray beat)
+   * - DR-7
+     - No rule for starting compensation: enabling mid-frame or a sync error gives spurious errors.
+     - serious
+     - On enable and after a sync error the fetcher loads strip 0. Compensation begins at the first
+       ``pix_sof`` after it is loaded, and pixels pass uncompensated until then.
+     - ``enable_sync`` (enable mid-frame, reset mid-frame, sync-error recovery)
+   * - DR-8
+     - Disabling does not make a unit idle. A base-grid write then hits a word being read.
+     - serious
+     - Disable is a request. Units finish issued bursts, then set idle bits. Base-grid writes wait
+       for both idle bits, else PSLVERR.
+     - ``axi_review`` (disable mid-burst); ``errors`` (base-grid write while busy)
+   * - DR-9
+     - A sense strip that ends early or runs long has no outcome, and re-arming overwrites rows
+       still being read.
+     - serious
+     - Exactly 3,840 values. A misplaced ``sns_last`` sets SENSE_ERR and nothing is written back.
+       Arming is refused until the job has read the buffer. Fields latched at arm.
+     - ``sense_review`` (short, long and re-armed strips)
+   * - DR-10
+     - Re-encoder AXI errors and out-of-range job fields corrupt DRAM.
+     - serious
+     - Blocks with an old-code read error are not written back. Read and write errors set sticky
+       bits and the interrupt. Out-of-range fields end with PSLVERR.
+     - ``errors`` (RRESP, BRESP, out-of-range job)
+   * - DR-11
+     - Reset pins are unbounded, and no reset has a minimum length.
+     - minor
+     - A maximum delay on each reset pin in each mode, a crossing entry per mode, and a minimum
+       length for each reset in the specification.
+     - Sign-off's constrained and crossings checks in both modes; ``resets`` at minimum length
+   * - DR-12
+     - The six-row stack did not fit the 56% outline.
+     - serious
+     - Utilization defined over the core less macros and their keep-out rings. Channels on every
+       face. An alternative arrangement if trial placement fails.
+     - Floorplan check (utilization); trial placement record
+   * - DR-13
+     - The west band was overfilled (84% at placement) while channels stayed empty.
+     - serious
+     - Each region at most 60% at placement. Candidates and sense-buffer readers may use the column
+       channel.
+     - Region density measured on the placed design; congestion map in the run record
+   * - DR-14
+     - The stage budget had no wire allowance.
+     - serious
+     - 8.0 ns a stage, at most five adder levels and four where wires exceed 1 mm. Squares in
+       carry-save form. The crossing stage is named in the display table.
+     - Placed timing at the slow corner within 5% of the period; worst paths in the run record
+   * - DR-15
+     - The ECO margin sat on paths that the ECO barely moves, while dout nets near their limit fail.
+     - serious
+     - Capture flops within 90 um of the dout pins (under 22 fF of wire). 12% capacitance and slew
+       margin on every net in the frozen run.
+     - Own dout capacitance script; the ECO's sign-off at the new capacitance
+   * - DR-16
+     - 56% is not sign-off's utilization figure, which counts macros and taps.
+     - minor
+     - The plan's definition, computed by the floorplan check.
+     - Floorplan check, seen to fail once on a bad floorplan
+   * - DR-17
+     - After an abort the sense link holds the aborted job's first value, so the next job takes the
+       old strip's 3,840 values and blends them into another map with no error.
+     - serious
+     - After an abort the sense writer drains the link through that strip's ``sns_last`` and
+       refuses arming meanwhile. CMD.DRAIN_END ends a drain for a measurement never started. The
+       front end's link is reset with ``rst_n``.
+     - ``sense_review`` (abort before and after the first value, then a new job)
+   * - DR-18
+     - Compensation restarted by itself after ``rst_n`` from map bases that the reset had cleared,
+       driving wrong codes with no error.
+     - serious
+     - ``rst_n`` clears both enables, and only a later DISP_EN starts the fetcher. The restart on
+       the end of ``rst_n`` is removed from the specification.
+     - ``enable_sync`` (``rst_n`` alone, compensation stays off until DISP_EN)
+   * - DR-19
+     - ``presetn`` during an APB write can let the clk side capture the write flag with a partly
+       cleared address and data, and write the wrong register.
+     - serious
+     - The bridge's payload registers have no reset and change only when a request or response is
+       launched. The APB side launches a request only while the acknowledge is low.
+     - ``apb_resets`` (``presetn`` in each cycle of a write, no other register changes)
