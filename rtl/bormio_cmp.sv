@@ -1,6 +1,6 @@
 // Bormio-CMP top level: OLED threshold and mobility compensation for one half panel.
 module bormio_cmp #(
-  parameter int K = 4
+  parameter int K = 3
 ) (
   // pixel and drive
   input  logic        pix_valid,
