@@ -145,7 +145,7 @@ STATUS
 Bit   Name         Meaning
 ====  ===========  ================================================================
 0     DISP_IDLE    display side disabled, with no fetch burst outstanding
-1     RENC_IDLE    no job running, and no re-encoder burst outstanding
+1     RENC_IDLE    no job armed or running, and no re-encoder burst outstanding
 2     COMP_ACTIVE  the display path is compensating the current frame
 3     SENSE_BUSY   a job is receiving, or its values are still being read
 4     JOB_BUSY     a job is between its arm and its end
@@ -209,7 +209,8 @@ PROGRESS
 ~~~~~~~~
 
 Bits 7:0 give the number of blocks of the current job whose codes have been computed (0 to 240,
-held after the job ends). Bits 24:16 give the strip being shown.
+held after the job ends). Bits 24:16 give the strip of the last compensated pixel, which holds
+while pixels pass uncompensated.
 
 MAP_BASE
 ~~~~~~~~

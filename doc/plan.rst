@@ -177,7 +177,7 @@ Latency
 Every pixel, compensated or not, takes exactly 12 cycles. A pixel that the block samples at a
 rising edge of ``clk`` is on ``drv_*`` for the receiver to sample 12 rising edges later.
 ``drv_valid``, ``drv_sof`` and ``drv_sol`` are ``pix_valid``, ``pix_sof`` and ``pix_sol``
-delayed by the same 12 cycles. With ``pix_valid`` low, ``drv_data`` is don't care.
+delayed by the same 12 cycles, as sampled, whether or not ``pix_valid`` is high. With ``pix_valid`` low, ``drv_data`` is don't care.
 
 The pipeline has twelve register stages, counted from the input register:
 
@@ -206,8 +206,9 @@ Compensation is either on or off for a whole frame at its start, and is switched
 Compensation starts cleanly:
 
 - Setting CTRL.DISP_EN makes the fetcher load strip 0 of all six maps. Compensation begins at the
-  first ``pix_sof`` after that load has finished. Until then pixels pass uncompensated and no
-  error bit is set.
+  first pixel with ``pix_sof`` and ``pix_sol`` after that load has finished. Until then pixels
+  pass uncompensated and neither UNDERRUN nor SYNC_ERR is set. A fetch error during that load
+  sets FETCH_ERR and makes strip 0 of that map neutral.
 - ``rst_n`` clears both enables. Only a later write of CTRL.DISP_EN starts the fetcher, after
   software has rewritten the map bases and, after power-up, the base grid.
 - After a sync error the display path passes pixels uncompensated and the fetcher restarts as
@@ -246,7 +247,9 @@ EVENTS.SYNC_ERR and stops compensation from that pixel on:
   on the pixel after row 1079 without ``pix_sof``;
 - ``pix_sof`` without ``pix_sol``.
 
-Compensation then restarts as after an enable.
+Compensation then restarts as after an enable. While the display path is not compensating, the
+stream is not checked, and a ``pix_sof`` without ``pix_sol`` neither starts compensation nor sets
+an error.
 
 Re-encoder
 ----------
@@ -262,8 +265,9 @@ the sense link is draining, or until the previous job has finished reading the s
 The sensing front end then sends exactly 3,840 16-bit values of the strip in raster order (row 0
 columns 0 to 959, then rows 1, 2 and 3), the last with ``sns_last``. A sensed value is a signed
 16-bit number in the map's units. ``sns_last`` on any other value, or value 3,840 without it, sets
-EVENTS.SENSE_ERR. The values are then discarded through the next ``sns_last``, and the job writes
-nothing back and ends.
+EVENTS.SENSE_ERR, and the job writes nothing back and ends. An early ``sns_last`` ends the strip at
+that value. After a value 3,840 without ``sns_last`` the values are discarded through the next
+``sns_last``.
 
 Once the strip is in, the re-encoder reads the strip's old codes over AXI, decodes each block and
 forms the target:
@@ -285,7 +289,8 @@ Buffers and bursts
 The re-encoder has two 32-code read buffers. It issues an old-code read only when a buffer is free
 for the whole burst, and writes back in the same bursts as it read (32 codes, the last 16 codes).
 A block whose old code came back with RRESP other than OKAY is not written back: its four byte
-strobes are low, and EVENTS.RENC_RD_ERR is set. A write response other than OKAY sets
+strobes are low, and EVENTS.RENC_RD_ERR is set. RRESP belongs to a beat, so a bad beat keeps both of
+its blocks (2n and 2n + 1) unwritten. A write response other than OKAY sets
 EVENTS.RENC_WR_ERR. At the end of the job, after the last write response, EVENTS.JOB_DONE is set.
 
 Abort and disable
@@ -307,7 +312,7 @@ RREADY is held high whenever the clk domain is out of reset. Each reader issues 
 when it has room for all of it: the fetcher has four 16-beat buffers and drains each into its strip
 store at one 32-bit word a cycle, and consecutive fetch bursts go to different maps. Read data of
 the two IDs (0 fetch, 1 re-encoder) may interleave and is routed by RID. A beat whose RID has no
-burst outstanding is dropped and sets EVENTS.STRAY_BEAT.
+burst outstanding, including any RID other than 0 and 1, is dropped and sets EVENTS.STRAY_BEAT.
 
 Read requests alternate burst by burst between the fetcher and the re-encoder. The fetcher takes
 absolute priority only when its remaining bursts, at 48 cycles each, would not finish before its

@@ -129,7 +129,9 @@ module bormio_cmp #(
   logic         renc_busy;
   logic         renc_idle;
 
-  assign renc_idle = !renc_busy;
+  // An armed job counts as busy, so a base-grid write can never meet the first grid read of a job
+  // that starts in the same cycle.
+  assign renc_idle = !renc_busy && !job_busy;
 
   cmp_apb_bridge u_apb_bridge (
     .pclk        (pclk),
