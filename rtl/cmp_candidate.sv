@@ -4,40 +4,39 @@ module cmp_candidate (
   input  logic              gain,        // map is a gain map, else a threshold map
   input  logic [2:0]        setting,     // q
   input  logic [5:0][16:0]  transform,   // Y in zigzag order
-  input  logic [15:0][12:0] residual,    // T - B, two cycles after transform
+  input  logic [15:0][12:0] residual,    // T - B, three cycles after transform
   input  logic [15:0][11:0] target,      // T, with residual
   input  logic [15:0][11:0] base,        // B, with residual
-  output logic [27:0]       error,       // six cycles after transform
+  output logic [27:0]       error,       // eight cycles after transform
   output logic [31:0]       code
 );
 
   localparam int WIDTHS [6]    = '{7, 5, 5, 4, 4, 4};
-  localparam int ROW_FREQ [6]  = '{0, 0, 1, 2, 1, 0};
-  localparam int COL_FREQ [6]  = '{0, 1, 0, 0, 1, 2};
   localparam logic [3:0] MINUS [4] = '{4'b0000, 4'b1100, 4'b0110, 4'b1010};  // H(u, n) < 0 at bit n
 
   // QUANTIZE
+  // (Y + (8 << q)) >>> (q + 4) equals ((Y >>> (q + 3)) + 1) >>> 1, which shifts ahead of the add.
   logic [5:0][6:0] level;
   logic [31:0]     code_quantized;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      logic signed [17:0] rounded;
-      logic signed [17:0] shifted;
-      logic signed [17:0] high;
-      logic signed [17:0] low;
+      logic signed [14:0] coarse;
+      logic signed [14:0] rounded;
+      logic signed [14:0] high;
+      logic signed [14:0] low;
 
-      rounded = 18'(signed'(transform[k])) + (18'sd8 <<< setting);
-      shifted = rounded >>> ({1'b0, setting} + 4'd4);
-      high = 18'sd1 <<< (WIDTHS[k] - 1);
+      coarse = 15'(signed'(transform[k]) >>> ({1'b0, setting} + 4'd3));
+      rounded = (coarse + 15'sd1) >>> 1;
+      high = 15'sd1 <<< (WIDTHS[k] - 1);
       low = -high;
-      high = high - 18'sd1;
-      if (shifted > high) begin
+      high = high - 15'sd1;
+      if (rounded > high) begin
         level[k] = 7'(high);
-      end else if (shifted < low) begin
+      end else if (rounded < low) begin
         level[k] = 7'(low);
       end else begin
-        level[k] = 7'(shifted);
+        level[k] = 7'(rounded);
       end
     end
   end
@@ -48,37 +47,34 @@ module cmp_candidate (
   end
 
   // RECONSTRUCT
-  logic [5:0][15:0]  dequantized;
-  logic [15:0][15:0] inverse;
+  // R(r, c) = A(r) + H(1, c) B(r) + H(2, c) L5, with A(r) = L0 + H(1, r) L2 + H(2, r) L3 and
+  // B(r) = L1 + H(1, r) L4. The levels are summed first and shifted by q last.
+  logic [3:0][8:0]   row_even;     // A(r)
+  logic [3:0][6:0]   row_odd;      // B(r)
+  logic [31:0]       code_rows;
   logic [15:0][15:0] inverse_q;
   logic [31:0]       code_inverse;
 
-  always_comb begin
-    logic [2:0] q;
-
-    q = code_quantized[2:0];
-    dequantized[0] = 16'(signed'(code_quantized[9:3])) << q;
-    dequantized[1] = 16'(signed'(code_quantized[14:10])) << q;
-    dequantized[2] = 16'(signed'(code_quantized[19:15])) << q;
-    dequantized[3] = 16'(signed'(code_quantized[23:20])) << q;
-    dequantized[4] = 16'(signed'(code_quantized[27:24])) << q;
-    dequantized[5] = 16'(signed'(code_quantized[31:28])) << q;
-
-    for (int p = 0; p < 16; p++) begin
-      inverse[p] = '0;
-      for (int k = 0; k < 6; k++) begin
-        if (MINUS[ROW_FREQ[k]][p / 4] ^ MINUS[COL_FREQ[k]][p % 4]) begin
-          inverse[p] = inverse[p] - dequantized[k];
-        end else begin
-          inverse[p] = inverse[p] + dequantized[k];
-        end
-      end
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      row_even[r] <= 9'(signed'(code_quantized[9:3]))
+                   + (MINUS[1][r] ? -9'(signed'(code_quantized[19:15])) : 9'(signed'(code_quantized[19:15])))
+                   + (MINUS[2][r] ? -9'(signed'(code_quantized[23:20])) : 9'(signed'(code_quantized[23:20])));
+      row_odd[r] <= 7'(signed'(code_quantized[14:10]))
+                  + (MINUS[1][r] ? -7'(signed'(code_quantized[27:24])) : 7'(signed'(code_quantized[27:24])));
     end
+    code_rows <= code_quantized;
   end
 
   always_ff @(posedge clk) begin
-    inverse_q <= inverse;
-    code_inverse <= code_quantized;
+    for (int p = 0; p < 16; p++) begin
+      logic [8:0] sum;
+      sum = row_even[p / 4]
+          + (MINUS[1][p % 4] ? -9'(signed'(row_odd[p / 4])) : 9'(signed'(row_odd[p / 4])))
+          + (MINUS[2][p % 4] ? -9'(signed'(code_rows[31:28])) : 9'(signed'(code_rows[31:28])));
+      inverse_q[p] <= 16'(signed'(sum)) << code_rows[2:0];
+    end
+    code_inverse <= code_rows;
   end
 
   // ERROR MAGNITUDES
@@ -172,14 +168,18 @@ module cmp_candidate (
     code_square <= code_distance;
   end
 
-  // ERROR SUM, FIRST HALF
-  logic [4:0][27:0] partial;
-  logic [4:0][27:0] partial_q;
+  // ERROR SUM
+  // Three register stages of four full-adder levels or one carry-propagate add each.
+  logic [6:0][27:0] partial;
+  logic [6:0][27:0] partial_q;
+  logic [1:0][27:0] pair;
+  logic [1:0][27:0] pair_q;
   logic [31:0]      code_partial;
+  logic [31:0]      code_pair;
 
   cmp_reencode_compress #(
     .ROWS    (32),
-    .OUTPUTS (5),
+    .OUTPUTS (7),
     .WIDTH   (28)
   ) u_tree (
     .rows (square_rows),
@@ -191,10 +191,23 @@ module cmp_candidate (
     code_partial <= code_square;
   end
 
-  // ERROR SUM, SECOND HALF
+  cmp_reencode_compress #(
+    .ROWS    (7),
+    .OUTPUTS (2),
+    .WIDTH   (28)
+  ) u_pair (
+    .rows (partial_q),
+    .sums (pair)
+  );
+
   always_ff @(posedge clk) begin
-    error <= partial_q[0] + partial_q[1] + partial_q[2] + partial_q[3] + partial_q[4];
-    code <= code_partial;
+    pair_q <= pair;
+    code_pair <= code_partial;
+  end
+
+  always_ff @(posedge clk) begin
+    error <= pair_q[0] + pair_q[1];
+    code <= code_pair;
   end
 
 endmodule

@@ -90,9 +90,25 @@ module cmp_reencode #(
     .gated_clk   (gated_clk)
   );
 
+  // JOB FIELDS
+  // The job fields are held for the whole job, so local copies are taken at the start to keep
+  // the wide datapath loads off the inputs.
+  logic            gain;
+  logic [3:0]      gain_copy;      // decode, blend, candidates, grid
+  logic [1:0]      colour;
+  logic [3:0][8:0] weight;         // one copy a row
+
+  always_ff @(posedge gated_clk) begin
+    if (job_start) begin
+      gain <= job_map >= 3'd3;
+      gain_copy <= {4{job_map >= 3'd3}};
+      colour <= (job_map == 3'd0 || job_map == 3'd3) ? 2'd0
+              : (job_map == 3'd1 || job_map == 3'd4) ? 2'd1 : 2'd2;
+      weight <= {4{job_weight}};
+    end
+  end
+
   // JOB CONTROL
-  logic       gain;
-  logic [1:0] colour;
   logic       stopping;
   logic       running;
   logic       abort_now;
@@ -110,9 +126,6 @@ module cmp_reencode #(
   logic [5:0] grid_asked;
   logic [5:0] grid_got;
 
-  assign gain = job_map >= 3'd3;
-  assign colour = (job_map == 3'd0 || job_map == 3'd3) ? 2'd0
-                : (job_map == 3'd1 || job_map == 3'd4) ? 2'd1 : 2'd2;
   assign running = busy & ~stopping;
   assign abort_now = job_abort & (busy | job_start);
 
@@ -167,7 +180,11 @@ module cmp_reencode #(
   end
 
   // BASE GRID LOAD
+  // Grid words come from the far side of the top, so the field is registered before the
+  // subtraction and the point arrays are written one clock after grid_got counts the word.
   logic        grid_ready;
+  logic        grid_written;       // field register holds a word
+  logic [4:0]  grid_index;
   logic [9:0]  grid_field;
   logic [15:0][9:0]  top_point;    // P(i, j)
   logic [15:0][10:0] drop;         // P(i, j + 1) - P(i, j)
@@ -175,18 +192,18 @@ module cmp_reencode #(
   assign grid_sel = gain;
   assign grid_addr = {grid_row + 4'(grid_asked[4]), grid_asked[3:0]};
   assign grid_ready = grid_got[5];
-  assign grid_field = (colour == 2'd0) ? grid_rdata[9:0]
-                    : (colour == 2'd1) ? grid_rdata[19:10] : grid_rdata[29:20];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       grid_req <= 1'b0;
       grid_asked <= '0;
       grid_got <= '0;
+      grid_written <= 1'b0;
     end else if (job_start) begin
       grid_req <= ~job_abort;
       grid_asked <= '0;
       grid_got <= '0;
+      grid_written <= 1'b0;
     end else begin
       if (grid_req && grid_gnt) begin
         grid_asked <= grid_asked + 6'd1;
@@ -197,16 +214,26 @@ module cmp_reencode #(
       if (grid_rvalid) begin
         grid_got <= grid_got + 6'd1;
       end
+      grid_written <= grid_rvalid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (grid_rvalid) begin
+      grid_index <= grid_got[4:0];
+      grid_field <= (colour == 2'd0) ? grid_rdata[9:0]
+                  : (colour == 2'd1) ? grid_rdata[19:10] : grid_rdata[29:20];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (grid_rvalid && grid_got == 6'(i)) begin
+      if (grid_written && grid_index == 5'(i)) begin
         top_point[i] <= grid_field;
       end
-      if (grid_rvalid && grid_got == 6'(16 + i)) begin
-        drop[i] <= {~gain & grid_field[9], grid_field} - {~gain & top_point[i][9], top_point[i]};
+      if (grid_written && grid_index == 5'(16 + i)) begin
+        drop[i] <= {~gain_copy[3] & grid_field[9], grid_field}
+                 - {~gain_copy[3] & top_point[i][9], top_point[i]};
       end
     end
   end
@@ -216,16 +243,16 @@ module cmp_reencode #(
   logic [63:0][31:0] codes;
   logic [63:0]       faulty;       // old code came with an error response
   logic [7:0]        codes_in;     // old codes received
-  logic              code_write;
-  logic [31:0]       new_code;
+  logic              code_store;
+  logic [31:0]       stored_code;
 
   always_ff @(posedge gated_clk) begin
     for (int slot = 0; slot < 64; slot++) begin
       if (r_valid && codes_in[5:1] == 5'(slot / 2)) begin
         codes[slot] <= r_data[32 * (slot % 2) +: 32];
         faulty[slot] <= r_resp != 2'b00;
-      end else if (code_write && blocks_done[5:0] == 6'(slot)) begin
-        codes[slot] <= new_code;
+      end else if (code_store && blocks_done[5:0] == 6'(slot)) begin
+        codes[slot] <= stored_code;
       end
     end
   end
@@ -282,8 +309,6 @@ module cmp_reencode #(
   assign issue_start = running & grid_ready & (issue_phase == 3'd0) & (issue_block < codes_in)
                      & (issue_block != 8'd240);
   assign issue_read = issue_start | (running & (issue_phase == 3'd1));
-  assign sb_rd = issue_read;
-  assign sb_addr = {issue_block, issue_phase[0]};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -305,157 +330,271 @@ module cmp_reencode #(
   end
 
   // HALF-BLOCK PIPELINE CONTROL
-  // Each half is columns 2h and 2h + 1 of all four rows. An abort empties the pipeline.
-  logic [6:1] half_valid;
-  logic [6:1] half_high;
-  logic [2:1] half_last;           // final sense read of the strip
+  // Each half is columns 2h and 2h + 1 of all four rows. Stage n registers are loaded n clocks
+  // after the half is issued. An abort empties the pipeline.
+  localparam int DEPTH = 14;
+
+  logic [DEPTH:1]      half_valid;
+  logic [DEPTH:1]      half_high;
+  logic [7:1]          half_last;  // final sense read of the strip
+  logic [5:1][7:0]     half_block;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= '0;
       half_last <= '0;
     end else begin
-      half_valid <= {half_valid[5:1], issue_read} & {6{~job_abort}};
-      half_last <= {half_last[1], issue_read & issue_phase[0] & (issue_block == 8'd239)};
+      half_valid <= {half_valid[DEPTH-1:1], issue_read} & {DEPTH{~job_abort}};
+      half_last <= {half_last[6:1], issue_read & issue_phase[0] & (issue_block == 8'd239)};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    half_high <= {half_high[5:1], issue_phase[0]};
+    half_high <= {half_high[DEPTH-1:1], issue_phase[0]};
+    half_block <= {half_block[4:1], issue_block};
   end
 
-  assign last_read_back = half_valid[2] & half_last[2];
+  // The sense buffer is read late, so that its words meet the decoded values.
+  assign sb_rd = half_valid[5];
+  assign sb_addr = {half_block[5], half_high[5]};
+  assign last_read_back = half_valid[7] & half_last[7];
 
-  // HALF STAGE 0: GRID POINTS AND OLD CODE
-  logic [10:0] point;              // P(i, j)
-  logic [10:0] point_drop;         // P(i, j + 1) - P(i, j)
-  logic [11:0] point_step;         // change of P(i, j) to column i + 1
-  logic [11:0] drop_step;          // change of the drop to column i + 1
-  logic [3:0]  block_column;       // block within its grid cell
-  logic [31:0] old_code;
+  // STAGE 1: GRID COLUMN SELECTS
+  logic [1:0][3:0] left_column;    // copy 0 for points, copy 1 for drops
+  logic [1:0][3:0] right_column;
 
   always_ff @(posedge gated_clk) begin
-    logic [3:0]  grid_column;
-    logic [10:0] left_point;
-    logic [10:0] right_point;
-
-    grid_column = issue_block[7:4];
-    left_point = {~gain & top_point[grid_column][9], top_point[grid_column]};
-    right_point = {~gain & top_point[grid_column + 4'd1][9], top_point[grid_column + 4'd1]};
-    point <= left_point;
-    point_drop <= drop[grid_column];
-    point_step <= 12'(signed'(right_point)) - 12'(signed'(left_point));
-    drop_step <= 12'(signed'(drop[grid_column + 4'd1])) - 12'(signed'(drop[grid_column]));
-    block_column <= issue_block[3:0];
-    old_code <= codes[issue_block[5:0]];
+    left_column <= {2{issue_block[7:4]}};
+    right_column <= {2{issue_block[7:4] + 4'd1}};
   end
 
-  // HALF STAGE 1: VERTICAL STEP AND OLD RESIDUAL
-  logic [3:0][21:0]  left_value;   // v(i) of each row
-  logic [3:0][21:0]  slope;        // v(i + 1) - v(i)
-  logic [7:0][15:0]  old_residual;
-  logic [3:0]        fine_column;
+  // STAGE 2: GRID POINTS
+  logic [1:0][10:0] point;         // P(i, j), P(i + 1, j)
+  logic [1:0][10:0] point_drop;    // P(k, j + 1) - P(k, j)
 
   always_ff @(posedge gated_clk) begin
-    logic [5:0][15:0] dequantized;
-    logic [2:0]       q;
+    point[0] <= {~gain_copy[3] & top_point[left_column[0]][9], top_point[left_column[0]]};
+    point[1] <= {~gain_copy[3] & top_point[right_column[0]][9], top_point[right_column[0]]};
+    point_drop[0] <= drop[left_column[1]];
+    point_drop[1] <= drop[right_column[1]];
+  end
+
+  // STAGE 3: VERTICAL PARTIAL PRODUCTS
+  // wy is cut into three 3-bit digits, so each product is three rows.
+  logic [3:0][1:0][21:0] vertical_low;
+  logic [3:0][1:0][13:0] vertical_middle;
+  logic [3:0][1:0][13:0] vertical_high;
+
+  always_ff @(posedge gated_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int side = 0; side < 2; side++) begin
+        vertical_low[r][side] <= (22'(signed'(point[side])) <<< 9)
+                               + 22'(signed'(point_drop[side]) * signed'({1'b0, weight_y[r][2:0]}));
+        vertical_middle[r][side] <= 14'(signed'(point_drop[side]) * signed'({1'b0, weight_y[r][5:3]}));
+        vertical_high[r][side] <= 14'(signed'(point_drop[side]) * signed'({1'b0, weight_y[r][8:6]}));
+      end
+    end
+  end
+
+  // STAGE 4: VERTICAL STEP
+  // Both sides carry 64 more than v(k). The offset cancels in the slope and becomes the
+  // rounding constant 4096 of the horizontal step.
+  logic [3:0][1:0][21:0] vertical;
+
+  always_ff @(posedge gated_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int side = 0; side < 2; side++) begin
+        vertical[r][side] <= vertical_low[r][side] + (22'(signed'(vertical_middle[r][side])) <<< 3)
+                           + (22'(signed'(vertical_high[r][side])) <<< 6) + 22'd64;
+      end
+    end
+  end
+
+  // STAGE 5: SLOPE
+  logic [3:0][21:0] left_value;    // v(i) + 64 of each row
+  logic [3:0][21:0] slope;         // v(i + 1) - v(i)
+  logic [3:0][4:0]  fine_copy;     // {block column, half}, one copy a row
+
+  always_ff @(posedge gated_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      left_value[r] <= vertical[r][0];
+      slope[r] <= vertical[r][1] - vertical[r][0];
+      fine_copy[r] <= {half_block[4][3:0], half_high[4]};
+    end
+  end
+
+  // STAGE 6: HORIZONTAL PARTIAL SUMS
+  // Only bits 24:13 of h are kept, so the sums are carried modulo 2^25.
+  logic [3:0][24:0] near_sum;      // fx bits 2:1
+  logic [3:0][24:0] far_sum;       // fx bits 5:3
+  logic [3:0][21:0] slope_6;
+
+  always_ff @(posedge gated_clk) begin
+    for (int r = 0; r < 4; r++) begin
+      logic [24:0] wide_slope;
+      wide_slope = 25'(signed'(slope[r]));
+      near_sum[r] <= (25'(signed'(left_value[r])) <<< 6)
+                   + (fine_copy[r][0] ? wide_slope <<< 1 : 25'd0)
+                   + (fine_copy[r][1] ? wide_slope <<< 2 : 25'd0);
+      far_sum[r] <= 25'(signed'(slope[r]) * signed'({1'b0, fine_copy[r][4:2]})) <<< 3;
+      slope_6[r] <= slope[r];
+    end
+  end
+
+  // STAGE 7: BILINEAR BASE
+  logic [14:7][7:0][11:0] base;
+
+  always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      logic [24:0] h;
+      if (n % 2 == 0) begin
+        h = near_sum[n / 2] + far_sum[n / 2];
+      end else begin
+        h = near_sum[n / 2] + far_sum[n / 2] + 25'(signed'(slope_6[n / 2]));
+      end
+      base[7][n] <= 12'(h >> 13);
+    end
+    for (int s = 8; s <= 14; s++) begin
+      base[s] <= base[s - 1];
+    end
+  end
+
+  // OLD CODE STAGES 4 TO 7
+  // R(r, c) = A(r) + H(1, c) B(r) + H(2, c) L5, with A(r) = L0 + H(1, r) L2 + H(2, r) L3 and
+  // B(r) = L1 + H(1, r) L4. The levels are summed first and shifted by q last.
+  logic [1:0][5:0]  code_slot;     // two copies of the read select
+  logic [31:0]      old_code;
+  logic [3:0][8:0]  row_even;      // A(r)
+  logic [3:0][6:0]  row_odd;       // B(r)
+  logic [3:0]       last_level;    // L5
+  logic [2:0]       old_q;
+  logic [7:0][15:0] old_residual;
+
+  always_ff @(posedge gated_clk) begin
+    code_slot <= {2{half_block[3][5:0]}};
+    old_code <= {codes[code_slot[1]][31:16], codes[code_slot[0]][15:0]};
 
     for (int r = 0; r < 4; r++) begin
-      left_value[r] <= (22'(signed'(point)) <<< 9)
-                     + 22'(signed'({1'b0, weight_y[r]}) * signed'(point_drop));
-      slope[r] <= (22'(signed'(point_step)) <<< 9)
-                + 22'(signed'({1'b0, weight_y[r]}) * signed'(drop_step));
+      row_even[r] <= 9'(signed'(old_code[9:3]))
+                   + (MINUS[1][r] ? -9'(signed'(old_code[19:15])) : 9'(signed'(old_code[19:15])))
+                   + (MINUS[2][r] ? -9'(signed'(old_code[23:20])) : 9'(signed'(old_code[23:20])));
+      row_odd[r] <= 7'(signed'(old_code[14:10]))
+                  + (MINUS[1][r] ? -7'(signed'(old_code[27:24])) : 7'(signed'(old_code[27:24])));
     end
-
-    q = old_code[2:0];
-    dequantized[0] = 16'(signed'(old_code[9:3])) << q;
-    dequantized[1] = 16'(signed'(old_code[14:10])) << q;
-    dequantized[2] = 16'(signed'(old_code[19:15])) << q;
-    dequantized[3] = 16'(signed'(old_code[23:20])) << q;
-    dequantized[4] = 16'(signed'(old_code[27:24])) << q;
-    dequantized[5] = 16'(signed'(old_code[31:28])) << q;
+    last_level <= old_code[31:28];
+    old_q <= old_code[2:0];
 
     for (int n = 0; n < 8; n++) begin
-      logic [15:0] sum;
-      sum = '0;
-      for (int k = 0; k < 6; k++) begin
-        if (MINUS[ROW_FREQ[k]][n / 2] ^ MINUS[COL_FREQ[k]][{half_high[1], 1'(n % 2)}]) begin
-          sum = sum - dequantized[k];
-        end else begin
-          sum = sum + dequantized[k];
-        end
-      end
-      old_residual[n] <= sum;
+      logic [8:0] sum;
+      logic [1:0] column;
+      column = {half_high[6], 1'(n % 2)};
+      sum = row_even[n / 2]
+          + (MINUS[1][column] ? -9'(signed'(row_odd[n / 2])) : 9'(signed'(row_odd[n / 2])))
+          + (MINUS[2][column] ? -9'(signed'(last_level)) : 9'(signed'(last_level)));
+      old_residual[n] <= 16'(signed'(sum)) << old_q;
     end
-
-    fine_column <= block_column;
   end
 
-  // HALF STAGE 2: BILINEAR BASE, SENSED VALUES
-  logic [7:0][11:0] base;
-  logic [7:0][15:0] old_residual_2;
+  // STAGE 8: OLD DECODED VALUE, SENSED VALUES
+  logic [7:0][11:0] decoded;
   logic [7:0][15:0] sensed;
 
   always_ff @(posedge gated_clk) begin
     for (int n = 0; n < 8; n++) begin
-      logic [5:0]         fx;
-      logic signed [28:0] h;
-
-      fx = {fine_column, half_high[2], 1'(n % 2)};
-      h = (29'(signed'(left_value[n / 2])) <<< 6)
-        + 29'(signed'({1'b0, fx}) * signed'(slope[n / 2])) + 29'sd4096;
-      base[n] <= 12'(h >>> 13);
+      decoded[n] <= saturate(20'(signed'({~gain_copy[0] & base[7][n][11], base[7][n]}))
+                             + 20'(signed'(old_residual[n])), gain_copy[0]);
       sensed[n] <= sb_rdata[32 * (n / 2) + 16 * (n % 2) +: 16];
     end
-    old_residual_2 <= old_residual;
   end
 
-  // HALF STAGE 3: OLD DECODED VALUE
-  logic [7:0][11:0] base_3;
-  logic [7:0][11:0] decoded;
+  // STAGE 9: DIFFERENCE
+  logic [7:0][11:0] decoded_9;
   logic [7:0][16:0] difference;    // S - D
 
   always_ff @(posedge gated_clk) begin
     for (int n = 0; n < 8; n++) begin
+      difference[n] <= 17'(signed'(sensed[n])) - 17'(signed'({~gain_copy[0] & decoded[n][11], decoded[n]}));
+    end
+    decoded_9 <= decoded;
+  end
+
+  // STAGE 10: BLEND PRODUCTS
+  // The weight is cut into three 3-bit digits, as wy is.
+  logic [7:0][27:0] blend_low;     // 256 D + w[2:0] (S - D)
+  logic [7:0][19:0] blend_middle;
+  logic [7:0][19:0] blend_high;
+
+  always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      blend_low[n] <= (28'(signed'({~gain_copy[1] & decoded_9[n][11], decoded_9[n]})) <<< 8)
+                    + 28'(signed'(difference[n]) * signed'({1'b0, weight[n / 2][2:0]}));
+      blend_middle[n] <= 20'(signed'(difference[n]) * signed'({1'b0, weight[n / 2][5:3]}));
+      blend_high[n] <= 20'(signed'(difference[n]) * signed'({1'b0, weight[n / 2][8:6]}));
+    end
+  end
+
+  // STAGE 11: BLEND SUM
+  logic [7:0][27:0] blended;       // 256 D + w (S - D)
+
+  always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      blended[n] <= blend_low[n] + (28'(signed'(blend_middle[n])) <<< 3)
+                  + (28'(signed'(blend_high[n])) <<< 6);
+    end
+  end
+
+  // STAGE 12: TARGET AND RESIDUAL
+  logic [14:12][7:0][11:0] target;
+  logic [14:12][7:0][12:0] residual;
+
+  always_ff @(posedge gated_clk) begin
+    for (int n = 0; n < 8; n++) begin
       logic [11:0] value;
-      value = saturate(20'(signed'({~gain & base[n][11], base[n]})) + 20'(signed'(old_residual_2[n])),
-                       gain);
-      decoded[n] <= value;
-      difference[n] <= 17'(signed'(sensed[n])) - 17'(signed'({~gain & value[11], value}));
+      value = saturate(20'(signed'(blended[n]) >>> 8), gain_copy[1]);
+      target[12][n] <= value;
+      residual[12][n] <= {~gain_copy[1] & value[11], value}
+                       - {~gain_copy[1] & base[11][n][11], base[11][n]};
     end
-    base_3 <= base;
+    for (int s = 13; s <= 14; s++) begin
+      target[s] <= target[s - 1];
+      residual[s] <= residual[s - 1];
+    end
   end
 
-  // HALF STAGE 4: BLEND
-  logic [7:0][11:0] base_4;
-  logic [7:0][11:0] target;
+  // STAGE 13: COLUMN BUTTERFLIES
+  logic [3:0][13:0] pair_sum;
+  logic [3:0][13:0] pair_difference;
 
   always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 8; n++) begin
-      logic signed [25:0] product;
-      product = signed'({1'b0, job_weight}) * signed'(difference[n]);
-      target[n] <= saturate(20'(signed'({~gain & decoded[n][11], decoded[n]})) + 20'(product >>> 8),
-                            gain);
+    for (int r = 0; r < 4; r++) begin
+      pair_sum[r] <= 14'(signed'(residual[12][2 * r])) + 14'(signed'(residual[12][2 * r + 1]));
+      pair_difference[r] <= 14'(signed'(residual[12][2 * r])) - 14'(signed'(residual[12][2 * r + 1]));
     end
-    base_4 <= base_3;
   end
 
-  // HALF STAGE 5: RESIDUAL
-  logic [7:0][11:0] base_5;
-  logic [7:0][11:0] target_5;
-  logic [7:0][12:0] residual;
+  // STAGE 14: FORWARD TRANSFORM OF A HALF
+  // Column signs are those of columns 0 and 1, so v = 2 takes the pair difference.
+  logic [5:0][16:0] partial;
 
   always_ff @(posedge gated_clk) begin
-    for (int n = 0; n < 8; n++) begin
-      residual[n] <= {~gain & target[n][11], target[n]} - {~gain & base_4[n][11], base_4[n]};
+    for (int k = 0; k < 6; k++) begin
+      logic [16:0] sum;
+      sum = '0;
+      for (int r = 0; r < 4; r++) begin
+        logic [16:0] term;
+        term = (COL_FREQ[k] == 2) ? 17'(signed'(pair_difference[r])) : 17'(signed'(pair_sum[r]));
+        if (MINUS[ROW_FREQ[k]][r]) begin
+          sum = sum - term;
+        end else begin
+          sum = sum + term;
+        end
+      end
+      partial[k] <= sum;
     end
-    base_5 <= base_4;
-    target_5 <= target;
   end
 
-  // HALF STAGE 6: FORWARD TRANSFORM
+  // BLOCK REGISTER
   // The second half has the column signs of the first, negated for v = 1 and v = 2.
-  logic [5:0][16:0]  partial;
   logic [7:0][11:0]  staged_base;
   logic [7:0][11:0]  staged_target;
   logic [7:0][12:0]  staged_residual;
@@ -466,26 +605,13 @@ module cmp_reencode #(
   logic [15:0][12:0] block_residual;
   logic [5:0][16:0]  block_transform;
 
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      partial[k] = '0;
-      for (int n = 0; n < 8; n++) begin
-        if (MINUS[ROW_FREQ[k]][n / 2] ^ MINUS[COL_FREQ[k]][n % 2]) begin
-          partial[k] = partial[k] - 17'(signed'(residual[n]));
-        end else begin
-          partial[k] = partial[k] + 17'(signed'(residual[n]));
-        end
-      end
-    end
-  end
-
-  assign block_load = half_valid[6] & half_high[6];
+  assign block_load = half_valid[DEPTH] & half_high[DEPTH];
 
   always_ff @(posedge gated_clk) begin
-    if (!half_high[6]) begin
-      staged_base <= base_5;
-      staged_target <= target_5;
-      staged_residual <= residual;
+    if (!half_high[DEPTH]) begin
+      staged_base <= base[14];
+      staged_target <= target[14];
+      staged_residual <= residual[14];
       staged_partial <= partial;
     end
     if (block_load) begin
@@ -494,9 +620,9 @@ module cmp_reencode #(
           block_base[4 * r + c] <= staged_base[2 * r + c];
           block_target[4 * r + c] <= staged_target[2 * r + c];
           block_residual[4 * r + c] <= staged_residual[2 * r + c];
-          block_base[4 * r + c + 2] <= base_5[2 * r + c];
-          block_target[4 * r + c + 2] <= target_5[2 * r + c];
-          block_residual[4 * r + c + 2] <= residual[2 * r + c];
+          block_base[4 * r + c + 2] <= base[14][2 * r + c];
+          block_target[4 * r + c + 2] <= target[14][2 * r + c];
+          block_residual[4 * r + c + 2] <= residual[14][2 * r + c];
         end
       end
       for (int k = 0; k < 6; k++) begin
@@ -510,58 +636,70 @@ module cmp_reencode #(
   end
 
   // SEARCH CONTROL
-  // Candidates take the pixels two clocks after the coefficients, from a second copy of the
-  // block, because the next block may already be loaded by then.
-  logic              block_full;
-  logic [2:0]        search_phase;
-  logic [2:1]        load_delay;
-  logic [15:0][11:0] late_base;
-  logic [15:0][11:0] late_target;
-  logic [15:0][12:0] late_residual;
+  // Candidates take the pixels three clocks after the coefficients, from a third copy of the
+  // block, because the next block may be loaded two clocks after this one.
+  logic                block_full;
+  logic [2:0]          search_phase;
+  logic [K-1:0][2:0]   setting;
+  logic [3:1]          load_delay;
+  logic [15:0][11:0]   middle_base;
+  logic [15:0][11:0]   middle_target;
+  logic [15:0][12:0]   middle_residual;
+  logic [15:0][11:0]   late_base;
+  logic [15:0][11:0]   late_target;
+  logic [15:0][12:0]   late_residual;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_full <= 1'b0;
       search_phase <= '0;
+      setting <= '0;
       load_delay <= '0;
     end else begin
-      load_delay <= {load_delay[1], block_load};
+      load_delay <= {load_delay[2:1], block_load};
       if (job_abort) begin
         block_full <= 1'b0;
       end else if (block_load) begin
         block_full <= 1'b1;
         search_phase <= '0;
+        for (int n = 0; n < K; n++) begin
+          setting[n] <= 3'(n);
+        end
       end else if (block_full) begin
         if (search_phase == 3'(PERIOD - 1)) begin
           block_full <= 1'b0;
         end else begin
           search_phase <= search_phase + 3'd1;
+          for (int n = 0; n < K; n++) begin
+            setting[n] <= setting[n] + 3'(K);
+          end
         end
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (load_delay[2]) begin
-      late_base <= block_base;
-      late_target <= block_target;
-      late_residual <= block_residual;
+    middle_base <= block_base;
+    middle_target <= block_target;
+    middle_residual <= block_residual;
+    if (load_delay[3]) begin
+      late_base <= middle_base;
+      late_target <= middle_target;
+      late_residual <= middle_residual;
     end
   end
 
   // CANDIDATES
+  localparam int LATENCY = 8;      // transform to error
+
   logic [K-1:0][27:0] error;
   logic [K-1:0][31:0] code;
 
   for (genvar n = 0; n < K; n++) begin : g_candidate
-    logic [2:0] setting;
-
-    assign setting = 3'(search_phase * 3'(K) + 3'(n));
-
     cmp_candidate u_candidate (
       .clk       (gated_clk),
-      .gain      (gain),
-      .setting   (setting),
+      .gain      (gain_copy[2]),
+      .setting   (setting[n]),
       .transform (block_transform),
       .residual  (late_residual),
       .target    (late_target),
@@ -571,29 +709,32 @@ module cmp_reencode #(
     );
   end
 
-  // Phase of each result, six clocks behind the block register
-  logic [6:1]      result_valid;
-  logic [6:1][2:0] result_phase;
+  // Phase of each result, behind the block register by the candidate latency
+  logic [LATENCY:1]      result_valid;
+  logic [LATENCY:1][2:0] result_phase;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= '0;
     end else begin
-      result_valid <= {result_valid[5:1], block_full} & {6{~job_abort}};
+      result_valid <= {result_valid[LATENCY-1:1], block_full} & {LATENCY{~job_abort}};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    result_phase <= {result_phase[5:1], search_phase};
+    result_phase <= {result_phase[LATENCY-1:1], search_phase};
   end
 
   // LEAST-ERROR SELECT
-  // Pairs compare first, lower setting on the left, so a tie keeps the lower setting.
+  // Pairs compare first, lower setting on the left, so a tie keeps the lower setting. The pair
+  // results are registered ahead of the final compare.
   logic [3:0]        entry_valid;
   logic [3:0][27:0]  entry_error;
   logic [3:0][31:0]  entry_code;
   logic              pair_low_right;
   logic              pair_high_right;
+  logic              pair_valid;
+  logic [2:0]        pair_phase;
   logic [27:0]       low_error;
   logic [31:0]       low_code;
   logic              low_valid;
@@ -608,11 +749,13 @@ module cmp_reencode #(
   logic              winner_last;
   logic [27:0]       best_error;
   logic [31:0]       best_code;
+  logic              code_write;
+  logic [31:0]       new_code;
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       if (n < K) begin
-        entry_valid[n] = 4'(result_phase[6]) * 4'(K) + 4'(n) < 4'd8;
+        entry_valid[n] = 4'(result_phase[LATENCY]) * 4'(K) + 4'(n) < 4'd8;
         entry_error[n] = error[n % K];
         entry_code[n] = code[n % K];
       end else begin
@@ -623,31 +766,36 @@ module cmp_reencode #(
     end
 
     pair_low_right = entry_valid[1] & (~entry_valid[0] | (entry_error[1] < entry_error[0]));
-    low_error = pair_low_right ? entry_error[1] : entry_error[0];
-    low_code = pair_low_right ? entry_code[1] : entry_code[0];
-    low_valid = entry_valid[0] | entry_valid[1];
-
     pair_high_right = entry_valid[3] & (~entry_valid[2] | (entry_error[3] < entry_error[2]));
-    high_error = pair_high_right ? entry_error[3] : entry_error[2];
-    high_code = pair_high_right ? entry_code[3] : entry_code[2];
-    high_valid = entry_valid[2] | entry_valid[3];
-
-    final_right = high_valid & (~low_valid | (high_error < low_error));
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      pair_valid <= 1'b0;
       winner_valid <= 1'b0;
     end else begin
-      winner_valid <= result_valid[6] & ~job_abort;
+      pair_valid <= result_valid[LATENCY] & ~job_abort;
+      winner_valid <= pair_valid & ~job_abort;
     end
   end
 
   always_ff @(posedge gated_clk) begin
+    low_error <= pair_low_right ? entry_error[1] : entry_error[0];
+    low_code <= pair_low_right ? entry_code[1] : entry_code[0];
+    low_valid <= entry_valid[0] | entry_valid[1];
+    high_error <= pair_high_right ? entry_error[3] : entry_error[2];
+    high_code <= pair_high_right ? entry_code[3] : entry_code[2];
+    high_valid <= entry_valid[2] | entry_valid[3];
+    pair_phase <= result_phase[LATENCY];
+  end
+
+  assign final_right = high_valid & (~low_valid | (high_error < low_error));
+
+  always_ff @(posedge gated_clk) begin
     winner_error <= final_right ? high_error : low_error;
     winner_code <= final_right ? high_code : low_code;
-    winner_first <= result_phase[6] == 3'd0;
-    winner_last <= result_phase[6] == 3'(PERIOD - 1);
+    winner_first <= pair_phase == 3'd0;
+    winner_last <= pair_phase == 3'(PERIOD - 1);
   end
 
   // Running best over the clocks of a block
@@ -661,12 +809,25 @@ module cmp_reencode #(
     end
   end
 
+  // The chosen code is registered before it fans out to the 64 code slots.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      code_store <= 1'b0;
+    end else begin
+      code_store <= code_write;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    stored_code <= new_code;
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       blocks_done <= '0;
     end else if (job_start) begin
       blocks_done <= '0;
-    end else if (code_write) begin
+    end else if (code_store) begin
       blocks_done <= blocks_done + 8'd1;
     end
   end
