@@ -268,16 +268,27 @@ module cmp_axi_master (
     end
   end
 
+  // WLAST is a control output, so it is known from reset on like the valids.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (w_output_free) begin
+      if (spare_valid) begin
+        axi_wlast <= spare_last;
+      end else if (w_take) begin
+        axi_wlast <= renc_w_last;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (w_output_free) begin
       if (spare_valid) begin
         axi_wdata <= spare_data;
         axi_wstrb <= spare_strb;
-        axi_wlast <= spare_last;
       end else if (w_take) begin
         axi_wdata <= renc_w_data;
         axi_wstrb <= renc_w_strb;
-        axi_wlast <= renc_w_last;
       end
     end else if (w_take) begin
       spare_data <= renc_w_data;
