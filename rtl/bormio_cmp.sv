@@ -500,6 +500,8 @@ module bormio_cmp #(
   logic        grid0_read;
   logic        grid1_read;
   logic [7:0]  grid_read_addr;
+  logic [31:0] grid0_rdata;
+  logic [31:0] grid1_rdata;
   logic [31:0] grid0_word;
   logic [31:0] grid1_word;
   logic        renc_grid_req;
@@ -525,7 +527,7 @@ module bormio_cmp #(
     .rdata0 (cfg_grid_rdata0),
     .en1    (grid0_read),
     .addr1  (grid_read_addr),
-    .rdata1 (grid0_word)
+    .rdata1 (grid0_rdata)
   );
 
   cmp_sram_256x32 u_base_grid_1 (
@@ -538,7 +540,7 @@ module bormio_cmp #(
     .rdata0 (cfg_grid_rdata1),
     .en1    (grid1_read),
     .addr1  (grid_read_addr),
-    .rdata1 (grid1_word)
+    .rdata1 (grid1_rdata)
   );
 
   cmp_grid_reader u_grid_reader (
@@ -551,8 +553,8 @@ module bormio_cmp #(
     .grid0_read    (grid0_read),
     .grid1_read    (grid1_read),
     .grid_addr     (grid_read_addr),
-    .grid0_rdata   (grid0_word),
-    .grid1_rdata   (grid1_word),
+    .grid0_rdata   (grid0_rdata),
+    .grid1_rdata   (grid1_rdata),
     .vert_top      (vert_top),
     .vert_bottom   (vert_bottom),
     .vert_multiply (vert_multiply),
@@ -564,7 +566,9 @@ module bormio_cmp #(
     .renc_addr     (renc_grid_addr),
     .renc_gnt      (renc_grid_gnt),
     .renc_rvalid   (renc_grid_rvalid),
-    .renc_rdata    (renc_grid_rdata)
+    .renc_rdata    (renc_grid_rdata),
+    .grid0_word    (grid0_word),
+    .grid1_word    (grid1_word)
   );
 
   // DECODE STREAMS

@@ -30,7 +30,9 @@ module cmp_grid_reader (
   input  logic [7:0]  renc_addr,
   output logic        renc_gnt,
   output logic        renc_rvalid,
-  output logic [31:0] renc_rdata
+  output logic [31:0] renc_rdata,
+  output logic [31:0] grid0_word,        // registered port 1 data for the decode streams
+  output logic [31:0] grid1_word
 );
 
   // PRODUCTION ORDER
@@ -114,12 +116,19 @@ module cmp_grid_reader (
 
   // READ DATA TIMING
 
-  logic [1:0] top_delay;
-  logic [3:0] bottom_delay;
-  logic [1:0] renc_delay;
-  logic [1:0] renc_sel_delay;
-  logic [8:0] weight_delay [3];
-  logic [1:0] slot_delay [4];
+  // The base grids stand more than 1 mm from the decode streams and the re-encoder, so their
+  // read data is registered once more on its way there, one cycle after the wrapper's capture.
+  always_ff @(posedge clk) begin
+    grid0_word <= grid0_rdata;
+    grid1_word <= grid1_rdata;
+  end
+
+  logic [2:0] top_delay;
+  logic [4:0] bottom_delay;
+  logic [2:0] renc_delay;
+  logic [2:0] renc_sel_delay;
+  logic [8:0] weight_delay [4];
+  logic [1:0] slot_delay [5];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,32 +136,34 @@ module cmp_grid_reader (
       bottom_delay <= '0;
       renc_delay   <= '0;
     end else begin
-      top_delay    <= {top_delay[0], issue};
-      bottom_delay <= {bottom_delay[2:0], second_read};
-      renc_delay   <= {renc_delay[0], renc_gnt};
+      top_delay    <= {top_delay[1:0], issue};
+      bottom_delay <= {bottom_delay[3:0], second_read};
+      renc_delay   <= {renc_delay[1:0], renc_gnt};
     end
   end
 
   always_ff @(posedge clk) begin
-    renc_sel_delay  <= {renc_sel_delay[0], renc_sel};
+    renc_sel_delay  <= {renc_sel_delay[1:0], renc_sel};
     weight_delay[0] <= weight;
     weight_delay[1] <= weight_delay[0];
     weight_delay[2] <= weight_delay[1];
+    weight_delay[3] <= weight_delay[2];
     slot_delay[0]   <= column[1:0];
     slot_delay[1]   <= slot_delay[0];
     slot_delay[2]   <= slot_delay[1];
     slot_delay[3]   <= slot_delay[2];
+    slot_delay[4]   <= slot_delay[3];
   end
 
-  assign vert_top      = top_delay[1];
-  assign vert_bottom   = bottom_delay[1];
-  assign vert_multiply = bottom_delay[2];
-  assign vert_weight   = weight_delay[2];
-  assign vert_write    = bottom_delay[3];
-  assign vert_slot     = slot_delay[3];
+  assign vert_top      = top_delay[2];
+  assign vert_bottom   = bottom_delay[2];
+  assign vert_multiply = bottom_delay[3];
+  assign vert_weight   = weight_delay[3];
+  assign vert_write    = bottom_delay[4];
+  assign vert_slot     = slot_delay[4];
 
-  assign renc_rvalid = renc_delay[1];
-  assign renc_rdata  = renc_sel_delay[1] ? grid1_rdata : grid0_rdata;
+  assign renc_rvalid = renc_delay[2];
+  assign renc_rdata  = renc_sel_delay[2] ? grid1_word : grid0_word;
 
   assign busy = second_read || (|top_delay) || (|bottom_delay);
 
