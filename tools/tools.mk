@@ -1,0 +1,18 @@
+# SYNTHESIS
+SYNTH_ENV = THREADS=$(THREADS) LIB_SLOW=$(LIB_SLOW) SRAM_LIBS="$(SRAM_LIBS)" \
+            TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)"
+
+# $(call synthesize,file list,sdc,output folder)
+synthesize = $(SYNTH_ENV) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.log 2>&1
+
+# LAYOUT
+# $(call layout,script,log)
+layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# SIMULATION
+# $(call simulate,file list,top,seed)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+# $(call equivalence,job file)
+equivalence = eqcheck --config $(1)
