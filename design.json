@@ -57,12 +57,17 @@
       "tb/cmp_sense_source.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=apb_resets",
+      "+test=axi_review",
+      "+test=sense_review",
+      "+test=errors",
+      "+test=enable_sync",
+      "+test=frame_edges"
     ]
   },
   "spec": "doc/plan.rst",
