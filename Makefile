@@ -117,3 +117,66 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD_DIR)/views
 
 FORCE:
+
+# FLOW CHECK
+# Negative slack, router markers or an incomplete timing set-up fail unless signoff/pending lists them.
+# The reset ports are bounded by set_max_delay in place of an input delay, and apb_paddr[1:0] are
+# ignored by the bridge, so check_setup may name exactly these.
+CHECK_SETUP_EXPECTED = rst_n presetn apb_paddr[0] apb_paddr[1]
+
+check-flow: $(FLOW_DIR)/5_route.odb
+	python3 scripts/check_flow.py $(FLOW_DIR)/reports --expected $(CHECK_SETUP_EXPECTED)
+
+# The check must fail on the kept report with a negative setup slack.
+check-flow-negative:
+	! python3 scripts/check_flow.py tests/cases/check_flow_negative --pending /dev/null
+
+# EQUIVALENCE
+NETLIST ?= $(SYNTH_DIR)/bormio_cmp.v
+SCAN ?= 0
+STAGES ?= $(SYNTH_DIR)/stages
+EQUIVALENCE_DIR ?= $(BUILD_DIR)/eqv/$(notdir $(basename $(NETLIST)))
+
+equivalence: $(NETLIST)
+	$(call prove_equivalence,$(NETLIST),$(EQUIVALENCE_DIR),$(SCAN),$(STAGES))
+
+equivalence-routed: $(FLOW_DIR)/6_final.gds
+	$(MAKE) equivalence NETLIST=$(FLOW_DIR)/6_final.v SCAN=1
+
+# FOUR-STATE RESET SIMULATION
+XPROP_DIR = $(BUILD_DIR)/xsim
+XPROP_BUG_DIR = $(XPROP_DIR)/bug
+
+xprop:
+	$(call simulate_xprop,$(RTL_FILES),$(XPROP_DIR)/rtl)
+
+# The bench must catch the deliberate fault kept in tests/xprop.
+xprop-bug:
+	rm -rf $(XPROP_BUG_DIR)
+	mkdir -p $(XPROP_BUG_DIR)/rtl
+	cp $(RTL_FILES) $(XPROP_BUG_DIR)/rtl/
+	patch -s -d $(XPROP_BUG_DIR) -p1 < tests/xprop/pslverr_reset_removed.patch
+	$(call expect_xprop_failure,$(addprefix $(XPROP_BUG_DIR)/rtl/,$(notdir $(RTL_FILES))),$(XPROP_BUG_DIR),apb_pslverr)
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/bormio_cmp.toml
+SIGNOFF_CORES ?= 8
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
+
+signoff-early: $(FLOW_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
+
+signoff: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full
+
+# MODEL
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+.PHONY: check-flow check-flow-negative equivalence equivalence-routed xprop xprop-bug signoff-function signoff-early signoff model-test ci

@@ -78,7 +78,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings/layout.mk",
     "sdc": [
       "constraints/bormio_cmp_func.sdc"
     ]

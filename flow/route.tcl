@@ -50,3 +50,6 @@ report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $rep
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+
+# CHECKS
+check_setup -verbose > $reports/5_route_check_setup.rpt

@@ -10,10 +10,12 @@ gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # MODES
@@ -33,3 +35,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# TIMING
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, its last table point, which no cell meets at the slow corner; they are held to the SDC's 0.5 ns"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers so that scan controls every reset pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_q", "u_apb_bridge.ack_q", "u_apb_bridge.alive_q"]
+reason = "four-phase request and acknowledge of the APB bridge, and the clk domain's reset state, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.write_q", "u_apb_bridge.address_q", "u_apb_bridge.write_data_q", "u_apb_bridge.read_data_q", "u_apb_bridge.error_q"]
+reason = "payload held stable by the handshake from launch until the synchronized request or acknowledge takes it"
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awid*", "axi_awsize*", "axi_awburst*", "axi_arsize*", "axi_arburst*", "axi_arid*"]
+reason = "the re-encoder writes with ID 1 only, every burst has 8-byte beats and INCR, and reads use IDs 0 and 1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at 4-byte addresses, so the bridge ignores the byte address bits"

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Holds the routed layout's own reports to zero slack, zero router markers and a clean timing set-up."""
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def listed(key, keys):
+    return any(fnmatch.fnmatch(key, pattern) for pattern in keys)
+
+
+def worst_slack(report):
+    if not report.exists():
+        return None
+    values = [float(value) for value in re.findall(r"(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)", report.read_text())]
+    return min(values) if values else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("reports", type=Path)
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--expected", nargs="*", default=[], help="ports that check_setup may name")
+    args = parser.parse_args()
+    keys = pending_keys(args.pending)
+    failures = []
+
+    # SLACK
+    for name, report in (("setup", "5_route_setup.rpt"), ("hold", "5_route_hold.rpt")):
+        slack = worst_slack(args.reports / report)
+        if slack is None:
+            failures.append(f"flow_slack:{name}: no slack found in {report}")
+            continue
+        print(f"{name} worst slack {slack:.3f} ns")
+        if slack < 0 and not listed(f"flow_slack:{name}", keys):
+            failures.append(f"flow_slack:{name}: {slack:.3f} ns")
+
+    # ROUTER MARKERS
+    drc = args.reports / "5_route_drc.rpt"
+    if not drc.exists():
+        failures.append("flow_drc: no router report")
+    else:
+        markers = len(re.findall(r"violation type", drc.read_text(), flags=re.IGNORECASE))
+        print(f"router markers {markers}")
+        if markers and not listed("flow_drc", keys):
+            failures.append(f"flow_drc: {markers} markers")
+
+    # TIMING SET-UP
+    setup = args.reports / "5_route_check_setup.rpt"
+    if not setup.exists():
+        failures.append("flow_constrained: no check_setup report")
+    else:
+        lines = [line for line in setup.read_text().splitlines()
+                 if line.strip() and not line.startswith("Warning:") and line.strip() not in args.expected]
+        print(f"check_setup lines {len(lines)}")
+        if lines and not listed("flow_constrained", keys):
+            failures.extend(f"flow_constrained: {line}" for line in lines[:20])
+
+    for failure in failures:
+        print("FAIL " + failure)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,20 @@
+#!/usr/bin/env bash
+# Runs every CI step, even after a failure, and ends with the count of steps passed and failed.
+set -u
+steps=(model-test signoff-function gds check-floorplan check-flow check-flow-negative signoff-early
+       equivalence-routed xprop xprop-bug)
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  echo "=== $step"
+  start=$(date +%s)
+  if make --no-print-directory "$step"; then
+    passed=$((passed + 1))
+    echo "=== $step passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    echo "=== $step FAILED in $(( $(date +%s) - start )) s"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
