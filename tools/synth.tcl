@@ -45,7 +45,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 # OUTPUTS
 write_netlist -flat $out_dir/$top.v
