@@ -23,12 +23,31 @@ set timed_inputs [all_inputs]
 foreach port [concat $reset_inputs $clock_inputs $case_inputs [get_ports {scan_in[0]}]] {
   set timed_inputs [delete_from_list $timed_inputs $port]
 }
-set_input_delay {*}$clk_outside -max 10.0 $timed_inputs
-set_input_delay {*}$clk_outside -min 0.0 $timed_inputs
 set_input_delay {*}$pclk_outside -max 10.0 [get_ports {scan_in[0]}]
 set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$clk_outside -max 10.0 [all_outputs]
-set_output_delay {*}$clk_outside -min 0.0 [all_outputs]
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+set clk_outputs [all_outputs]
+foreach port [concat $apb_inputs] {
+  set timed_inputs [delete_from_list $timed_inputs $port]
+}
+foreach port [concat $apb_outputs] {
+  set clk_outputs [delete_from_list $clk_outputs $port]
+}
+set_input_delay {*}$clk_outside -max 10.0 $timed_inputs
+set_input_delay {*}$clk_outside -min 0.0 $timed_inputs
+set_input_delay {*}$pclk_outside -max 10.0 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
+set_output_delay {*}$clk_outside -max 10.0 $clk_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_outputs
+set_output_delay {*}$pclk_outside -max 10.0 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+
+# CROSSINGS
+# The bridge's handshake registers capture only in functional mode. In shift they load their scan
+# input, and the one chain hop from pclk to clk flops passes the lockup latch, which holds for half
+# a cycle, so no hold relation is timed from pclk to clk.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # RESETS
 # With the synchronizers bypassed, each reset pin follows its port and must settle within half a shift cycle.

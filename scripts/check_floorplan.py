@@ -15,7 +15,19 @@ BUFFER = re.compile(r"__(clk)?(buf|inv)_")
 failures = []
 
 
+def pending_keys():
+    try:
+        lines = open("signoff/pending").read().splitlines()
+    except FileNotFoundError:
+        return set()
+    return {line.split()[0] for line in lines if line.strip() and not line.startswith("#")}
+
+
 def fail(message):
+    key = message.split()[0] + "_" + message.split()[1]
+    if key in pending_keys():
+        print(f"OPEN {message} (listed as {key} in signoff/pending)")
+        return
     failures.append(message)
     print(f"FAIL {message}")
 

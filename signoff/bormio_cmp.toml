@@ -77,3 +77,8 @@ reason = "the re-encoder writes with ID 1 only, every burst has 8-byte beats and
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers sit at 4-byte addresses, so the bridge ignores the byte address bits"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 0 passes from pclk flops to clk flops"

@@ -1,0 +1,66 @@
+Integration notes
+=================
+
+Bormio-CMP is one hard block, ``bormio_cmp``, placed once for each 960-column half of the panel.
+Its west edge abuts the timing controller's pixel hub, and its north edge carries APB, clocks,
+resets, the interrupt and scan. These notes list what the chip around it must provide. Ports and
+registers are in the interface specification (doc/interface.rst).
+
+Clocks and resets
+-----------------
+
+- ``clk`` is 100 MHz and ``pclk`` 50 MHz, asynchronous to each other. In scan shift both run at
+  25 MHz with ``scan_en`` and ``test_mode`` high. ``test_mode`` is low in functional use.
+- ``rst_n`` must be asserted together with the reset of the DRAM controller's port that the AXI4
+  master uses, because AXI4 has no way to abandon a burst.
+- ``rst_n`` must also reset the sensing front end's link, so that no value of an old strip is
+  left waiting for the next job.
+- Each reset must stay asserted for at least 4 ``pclk`` and 8 ``clk`` periods (80 ns with the
+  functional clocks). Both may be asserted asynchronously. They are released inside the block
+  through two-flop synchronizers.
+
+Software
+--------
+
+- The base-grid SRAMs and the map bases are not initialised by a reset. Software writes all 256
+  words of both grids and the six map bases before it first sets CTRL.DISP_EN or arms a job, and
+  writes the map bases again after ``rst_n``.
+- ``rst_n`` clears both enables. Compensation resumes only when software sets CTRL.DISP_EN again.
+- Base-grid writes are refused (PSLVERR) unless STATUS.DISP_IDLE and STATUS.RENC_IDLE are both set.
+- After CMD.ABORT the sense link is drained through the aborted strip's ``sns_last``. If the
+  front end's measurement was never started, software ends the drain with CMD.DRAIN_END.
+
+Timing at the boundary
+----------------------
+
+All budgets count from the mean clock arrival at the block's registers:
+
+==============================  ================================
+Interface                       Delay outside the block
+==============================  ================================
+Pixel in (``pix_*``)            4.0 ns input
+Drive out (``drv_*``)           4.5 ns output
+AXI4 (``axi_*``)                5.0 ns input and output
+Sense (``sns_*``)               4.0 ns input and output
+APB (``apb_*``, on ``pclk``)    10 ns input and output
+Other ports                     5.0 ns (10 ns in shift mode)
+==============================  ================================
+
+Inputs are driven by a ``sky130_fd_sc_hd__buf_4`` and outputs see 20 fF. Every input lands in a
+register and every output leaves one, so no path runs through the block from port to port.
+
+Physical view
+-------------
+
+- Signals use met1 to met5. The block's power grid is on met4 (vertical) and met5 (horizontal)
+  over met1 rails, and is fed at the ends of its met5 straps on the block's edges, where the chip
+  grid joins it.
+- The SRAMs run from the block's ``vccd1`` and ``vssd1``.
+- Pins follow the hub's order on the west edge, north to south: pixel, drive, AXI4, sense. Each
+  bus is in ascending bit order with its controls first.
+
+Hand-off views
+--------------
+
+``make`` builds the GDS, the routed netlist and DEF under ``build/flow/``, and the constraints are
+in ``constraints/``. A target that collects LEF, Liberty and SPEF for hand-off is not written yet.
