@@ -16,3 +16,6 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # EQUIVALENCE
 # $(call equivalence,job file)
 equivalence = eqcheck --config $(1)
+
+# EQUIVALENCE AND FOUR-STATE SIMULATION
+include tools/equivalence.mk tools/xprop.mk
