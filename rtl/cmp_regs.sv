@@ -60,7 +60,8 @@ module cmp_regs #(
   logic         grid_sel_q;
   logic [7:0]   grid_addr_q;
   logic [31:0]  grid_wdata_q;
-  logic [2:1]   grid_wait_q;                 // grid read in flight, by cycle
+  logic [3:1]   grid_wait_q;                 // grid read in flight, by cycle
+  logic [31:0]  grid_data_q;
   logic         done_q;
   logic [31:0]  rdata_q;
   logic         error_q;
@@ -185,11 +186,11 @@ module cmp_regs #(
     if (!rst_n) begin
       grid_en_q   <= 1'b0;
       grid_we_q   <= 1'b0;
-      grid_wait_q <= 2'b00;
+      grid_wait_q <= 3'b000;
     end else begin
       grid_en_q   <= bus_valid && is_grid && !(bus_write && grid_locked);
       grid_we_q   <= write && is_grid && !grid_locked;
-      grid_wait_q <= {grid_wait_q[1], grid_en_q && !grid_we_q};
+      grid_wait_q <= {grid_wait_q[2:1], grid_en_q && !grid_we_q};
     end
   end
 
@@ -202,18 +203,25 @@ module cmp_regs #(
   end
 
   // RESPONSE
-  // A grid read answers the cycle after the wrapper holds the word.
+  // The grid word passes a register of its own before the response mux, because the base grids
+  // stand more than a millimetre from the bridge and the select would otherwise travel there and back.
+  always_ff @(posedge clk) begin
+    if (grid_wait_q[2]) begin
+      grid_data_q <= grid_sel_q ? grid_rdata1 : grid_rdata0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_q <= 1'b0;
     end else begin
-      done_q <= (bus_valid && !(is_grid && !bus_write)) || grid_wait_q[2];
+      done_q <= (bus_valid && !(is_grid && !bus_write)) || grid_wait_q[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (grid_wait_q[2]) begin
-      rdata_q <= grid_sel_q ? grid_rdata1 : grid_rdata0;
+    if (grid_wait_q[3]) begin
+      rdata_q <= grid_data_q;
       error_q <= 1'b0;
     end else if (bus_valid) begin
       rdata_q <= register_data;
