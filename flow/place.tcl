@@ -18,6 +18,15 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
+# SETUP REPAIR
+# Placement ends with the setup repair that a place optimization makes, so that the placed timing
+# judges the RTL's stages and not wires still unbuffered. The slack before it is kept as well.
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $reports/3_place_setup_before_repair.rpt
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
+
 # LEGALIZATION
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -28,8 +37,6 @@ check_placement -verbose
 
 # TIMING AT SS
 estimate_parasitics -placement
-set reports $::env(FLOW_DIR)/reports
-file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt

@@ -10,7 +10,7 @@ NORTH_ORDER = ("apb_", "clk", "pclk", "rst_n", "presetn", "irq", "scan_en", "tes
 TAP_OR_FILL = re.compile(r"__(tapvpwrvgnd|fill|decap|fakediode)")
 SCAN_FLOP = re.compile(r"__s(e)?df")
 LATCH = re.compile(r"__dl[a-z]*_")
-BUFFER = re.compile(r"__(clk)?(buf|inv)_")
+BUFFER = re.compile(r"__(bufbuf|bufinv|buf|clkbuf|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+)_\d+$")
 
 failures = []
 

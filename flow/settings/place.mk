@@ -1,6 +1,7 @@
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
+export PLACE_SETUP_MARGIN = 0.0
 
 # SCAN CHAINS
 export SCAN_CHAINS = 8
