@@ -10,7 +10,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
 
-.PHONY: all synth floorplan place cts route gds check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route eco gds check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -93,10 +93,23 @@ $(FLOW_DIR)/route.sha: $(FLOW_DIR)/4_cts.odb FORCE
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.sha
 	FLOW_DIR=$(FLOW_DIR) $(call layout,flow/route.tcl,$(FLOW_DIR)/5_route.log)
 
+# ROUTED ECO
+# Slew, capacitance and setup are repaired once more on the routed layout, with the extraction
+# rules that sign-off reads, and the touched nets are routed again.
+eco: $(FLOW_DIR)/5_eco.odb
+
+ECO_INPUTS = $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/settings/eco.mk flow/settings/route.mk $(LAYOUT_INPUTS)
+
+$(FLOW_DIR)/eco.sha: $(FLOW_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sha
+	FLOW_DIR=$(FLOW_DIR) $(call layout,flow/eco.tcl,$(FLOW_DIR)/5_eco.log)
+
 # FINAL VIEWS AND GDS
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl
 	FLOW_DIR=$(FLOW_DIR) $(call layout,flow/final.tcl,$(FLOW_DIR)/6_final.log)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
@@ -124,7 +137,7 @@ FORCE:
 # ignored by the bridge, so check_setup may name exactly these.
 CHECK_SETUP_EXPECTED = rst_n presetn apb_paddr[0] apb_paddr[1]
 
-check-flow: $(FLOW_DIR)/5_route.odb
+check-flow: $(FLOW_DIR)/5_eco.odb
 	python3 scripts/check_flow.py $(FLOW_DIR)/reports --expected $(CHECK_SETUP_EXPECTED)
 
 # The check must fail on the kept report with a negative setup slack.

@@ -1,5 +1,5 @@
 source flow/read_design.tcl
-read_db $::env(FLOW_DIR)/5_route.odb
+read_db $::env(FLOW_DIR)/5_eco.odb
 
 # FINAL VIEWS
 write_db $::env(FLOW_DIR)/6_final.odb

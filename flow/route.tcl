@@ -16,6 +16,7 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -38,7 +38,7 @@ def main():
     failures = []
 
     # SLACK
-    for name, report in (("setup", "5_route_setup.rpt"), ("hold", "5_route_hold.rpt")):
+    for name, report in (("setup", "5_eco_setup.rpt"), ("hold", "5_eco_hold.rpt")):
         slack = worst_slack(args.reports / report)
         if slack is None:
             failures.append(f"flow_slack:{name}: no slack found in {report}")
@@ -48,7 +48,7 @@ def main():
             failures.append(f"flow_slack:{name}: {slack:.3f} ns")
 
     # ROUTER MARKERS
-    drc = args.reports / "5_route_drc.rpt"
+    drc = args.reports / "5_eco_drc.rpt"
     if not drc.exists():
         failures.append("flow_drc: no router report")
     else:
@@ -56,6 +56,16 @@ def main():
         print(f"router markers {markers}")
         if markers and not listed("flow_drc", keys):
             failures.append(f"flow_drc: {markers} markers")
+
+    # SLEW, CAPACITANCE AND FANOUT
+    electrical = args.reports / "5_eco_electrical.rpt"
+    if not electrical.exists():
+        failures.append("flow_electrical: no slew and capacitance report")
+    else:
+        pins = [line.split()[0] for line in electrical.read_text().splitlines() if "VIOLATED" in line]
+        print(f"slew, capacitance and fanout violations {len(pins)}")
+        if pins and not listed("flow_electrical", keys):
+            failures.append(f"flow_electrical: {len(pins)} pins over, first {pins[0]}")
 
     # TIMING SET-UP
     setup = args.reports / "5_route_check_setup.rpt"
