@@ -63,7 +63,7 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha $(SRAM_FLOW_LIBS) $(SRAM_
 # PLACEMENT
 place: $(FLOW_DIR)/3_place.odb
 
-PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
+PLACE_INPUTS = $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/settings/place.mk $(LAYOUT_INPUTS)
 
 $(FLOW_DIR)/place.sha: $(FLOW_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))

@@ -11,12 +11,16 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# CONSTANTS
+source flow/ties.tcl
+flatten_constant_trees
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
-repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
 # SETUP REPAIR
 # Placement ends with the setup repair that a place optimization makes, so that the placed timing
