@@ -18,4 +18,4 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 equivalence = eqcheck --config $(1)
 
 # EQUIVALENCE AND FOUR-STATE SIMULATION
-include tools/equivalence.mk tools/xprop.mk
+include tools/equivalence.mk tools/xprop.mk tools/scan.mk
