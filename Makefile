@@ -171,6 +171,24 @@ xprop-bug:
 	patch -s -d $(XPROP_BUG_DIR) -p1 < tests/xprop/pslverr_reset_removed.patch
 	$(call expect_xprop_failure,$(addprefix $(XPROP_BUG_DIR)/rtl/,$(notdir $(RTL_FILES))),$(XPROP_BUG_DIR),apb_pslverr)
 
+# SCAN SHIFT SIMULATION
+SCAN_DIR = $(BUILD_DIR)/scanflush
+SCAN_BUG_DIR = $(SCAN_DIR)/bug
+
+scan-flush: NETLIST = $(FLOW_DIR)/6_final.v
+scan-flush:
+	$(call simulate_scan,$(NETLIST),$(SCAN_DIR)/$(notdir $(basename $(NETLIST))))
+
+# The bench must catch chain 0 made inverting, by a lockup latch that drives the chain from its
+# complement output. Its length is unchanged, so only the data compare can find it.
+scan-flush-bug: NETLIST = $(FLOW_DIR)/6_final.v
+scan-flush-bug:
+	rm -rf $(SCAN_BUG_DIR)
+	mkdir -p $(SCAN_BUG_DIR)
+	sed -f tests/scan/lockup_inverted.sed $(NETLIST) > $(SCAN_BUG_DIR)/broken.v
+	$(call expect_scan_failure,$(SCAN_BUG_DIR)/broken.v,$(SCAN_BUG_DIR),0)
+	grep -q '^chain 0: .*, inverting$$' $(SCAN_BUG_DIR)/chains.log
+
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/bormio_cmp.toml
 SIGNOFF_CORES ?= 8
@@ -192,4 +210,4 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-flow check-flow-negative equivalence equivalence-routed xprop xprop-bug signoff-function signoff-early signoff model-test ci
+.PHONY: check-flow check-flow-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci
