@@ -19,3 +19,12 @@ equivalence = eqcheck --config $(1)
 
 # EQUIVALENCE AND FOUR-STATE SIMULATION
 include tools/equivalence.mk tools/xprop.mk tools/scan.mk
+
+# TOOL CHECK
+# CI stops here, before any step, when one of the tools is not on the path.
+TOOLS = signoff gatesyn laypnr poppy eqcheck openroad sta verilator klayout
+tool-check:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools found: $(TOOLS)"
+
+.PHONY: tool-check
