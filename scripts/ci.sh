@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Runs every CI step, even after a failure, and ends with the count of steps passed and failed.
 set -u
-steps=(model-test signoff-function gds check-floorplan check-flow check-flow-negative signoff-early
-       equivalence-routed xprop xprop-bug)
+steps=(tool-check model-test signoff-function gds check-floorplan check-flow check-flow-negative signoff-early
+       equivalence-routed xprop xprop-bug scan-flush scan-flush-bug)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
