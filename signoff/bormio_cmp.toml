@@ -1,4 +1,4 @@
-include = "signoff/bormio_cmp.limits.toml"
+include = ["signoff/bormio_cmp.limits.toml", "signoff/bormio_cmp.power.toml"]
 design = "design.json"
 
 [files]
