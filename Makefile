@@ -10,7 +10,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
 
-.PHONY: all synth floorplan place cts route eco gds check-floorplan picture clean FORCE
+.PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds
@@ -114,6 +114,30 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_eco.odb flow/final.tcl
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
 	GDS_DEF=$(FLOW_DIR)/6_final.def GDS_OUT=$@ python3 flow/gds.py > $(FLOW_DIR)/6_final_gds.log 2>&1
+
+# HAND-OFF VIEWS
+# GDS, netlist, DEF, abstract, pin list, constraints of both modes with their values resolved, and a
+# timing model with its parasitics at each corner, every corner in a session of its own.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+
+handoff: $(HANDOFF_DIR)/bormio_cmp.lef
+
+$(HANDOFF_DIR)/bormio_cmp.lef: $(FLOW_DIR)/6_final.gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/bormio_cmp.gds
+	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/bormio_cmp.v
+	cp $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/bormio_cmp.def
+	for mode in func shift; do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$mode.log) || exit 1; \
+	done
+	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/bormio_cmp_func.sdc > $(HANDOFF_DIR)/bormio_cmp_model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_MODE=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) \
+	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
+	done
+	ls -l $(HANDOFF_DIR)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_DIR)/3_place.odb
