@@ -86,6 +86,11 @@ apb_pslverr    out  1     valid with apb_pready
 Every access has wait states while the request crosses into clk and back. ``apb_pready`` is high
 for exactly one cycle of each access phase.
 
+After ``presetn`` is released, the bridge first learns the clk domain's state through two
+synchronizers (``presetn``'s own and the crossing of that state), so an access that starts in the
+first cycle after the release ends no earlier than the sixth rising edge of ``pclk``. With the clk
+domain in reset it then ends with PSLVERR.
+
 Clocks, resets, interrupt and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

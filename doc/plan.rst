@@ -398,3 +398,73 @@ stream, the drive calculators, the re-encoder and its candidates, the fetcher an
 
 Scan has eight chains, stitched by location after global placement, with lengths within 2%. A lockup
 latch joins the pclk flops to the clk flops in the one chain that holds both.
+
+Floorplan
+---------
+
+The die is 2,122.44 um wide and 3,183.66 um tall (1.5 to 1, 6.757 mm2), with the core 10 um inside
+it. The outline was set at RTL freeze from the scan netlist by ``flow/floorplan.py --fit``, which
+searches for the narrowest die that gives 56% utilization by the definition below.
+
+Utilization is the standard-cell area of the scan netlist at the floorplan (every flip-flop counted
+as its scan twin, taps, fill and decap left out) over the core area less the macros and their
+keep-out rings. With 1.265 mm2 of cells over 2.264 mm2 it is 55.9%. Sign-off's own utilization
+counts macros and taps over the whole core, so the project measures this figure by script
+(``check-floorplan``).
+
+Macros
+~~~~~~
+
+The macros stand in two columns of six rows, all in orientation R0, so that port 1 read data is on
+each macro's north face.
+
+- The west column holds strip stores 0 to 5, north to south, next to the logic band, so that AXI
+  read data runs straight east to their port 0 pins.
+- The east column holds base grids 0 and 1 in the two north rows and sense buffers 0 to 3 below
+  them. The base grids, 479.78 um wide, are flush with the column's east side.
+- The east column ends 60 um inside the core (2 x 683.10 + 60 + 60 = 1,486.50 um for both columns
+  with the channel between them and the clearance), and a 60 um channel separates the west column
+  from the band. The band is therefore 2,102.20 - 1,486.50 - 60 = 555.70 um wide, 555.48 um once
+  the columns snap to the site grid.
+- The rows repeat every 483.00 um. A row's top edge sits 0.8 um above a line of the 6.9 um SRAM
+  routing grid, and 483.00 is the smallest such pitch that leaves at least a 60 um channel over a
+  416.54 um macro (66.46 um). The stack is 5 x 483.00 + 416.54 = 2,831.54 um tall, with 61.5 um to
+  the north edge of the core.
+- Below the stack, 270.3 um across the whole core stay free for logic, in which the re-encoder
+  spreads beyond the band's south end.
+
+Keep-outs and capture strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro's row slot is surrounded by a keep-out ring. The ring reaches the middle of each channel
+between macros, 30 um out toward the band and toward the open space north and south of the stack,
+and the core edge on the east, where only 60.26 um are left. The rings are soft blockages, so that
+repair and clock buffers can still stand on the long wires through them, and a check after
+placement moves any logic cell out of them.
+Soft blockages 40 um deep also cover the channel mouths on the band's east side.
+
+Every face with read-data pins that feed registers gets a capture strip: four rows (10.88 um),
+2 um off the face and 10 um beyond the pins' span, as a placement region that holds the wrapper's
+capture registers. The capture register then stands within 90 um of its pin (18 um at most in the
+frozen layout), which keeps each dout net well under 22 fF of wire.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+The functional buses are on the west edge (met3) and APB, clocks, resets, interrupt and scan on the
+north edge (met2), in the order of the interface specification, 40 um from the corners and with a
+4 um gap between groups.
+
+The grid has met1 rails under the rows, met4 straps (1.6 um wide, 54.4 um pitch) running north to
+south and met5 straps (1.6 um wide, 27.2 um pitch) running east to west over the macros, which they
+join at the macros' met4 rings. The met5 straps run to the west and east edges, where the chip grid
+joins them, and the IR-drop check feeds the grid at exactly those ends (116 straps a rail). Signals
+route on met1 to met5.
+
+Region density
+~~~~~~~~~~~~~~
+
+Each 300 um tile of placeable area is meant to stay at or below 60% cell density at placement. The
+frozen layout does not meet this. Repair at placement adds about 0.22 mm2 of buffers and inverters
+to the 1.265 mm2 of the scan netlist, so the average over the free area reaches 67% and the densest
+tile 70.2%. The run record lists the attempts.
