@@ -168,6 +168,46 @@ check-flow: $(FLOW_DIR)/5_eco.odb
 check-flow-negative:
 	! python3 scripts/check_flow.py tests/cases/check_flow_negative --pending /dev/null
 
+# CLOCK TREE AND READ-DATA LOAD
+MEASURE_DEF ?= $(FLOW_DIR)/6_final.def
+MEASURE_DIR = $(BUILD_DIR)/clockcheck
+MEASURE = openroad -python -exit -no_splash -threads 4
+
+# Every clock pin is held to the SDC's set_max_transition of 0.5 ns. Latency and skew have no limit,
+# so they are only reported.
+CLOCK_TREE_LIMITS = --max-slew 0.5
+
+clock-tree-report: $(MEASURE_DEF)
+	$(MEASURE) scripts/clock_tree.py $(MEASURE_DEF) --report $(MEASURE_DIR)/clock_tree.rpt $(CLOCK_TREE_LIMITS)
+
+# The SRAM Liberty limits each dout pin to 27.56 fF, and every net keeps a 12% capacitance margin in
+# the frozen run. Capture flops within 90 um of their pins keep each net under 22 fF of wire.
+DOUT_MACROS = u_strip_store_*.u_macro u_base_grid_*.u_macro u_sense_buf.u_sense_buffer_*.u_macro
+DOUT_LIMITS = --expected-pins 768 --max-wire 22 --max-load 27.56 --margin 12
+
+dout-load: $(MEASURE_DEF)
+	$(MEASURE) scripts/dout_load.py $(MEASURE_DEF) --report $(MEASURE_DIR)/dout_load.rpt --macros $(patsubst %,'%',$(DOUT_MACROS)) $(DOUT_LIMITS)
+
+# Each check must fail on a copy of the layout with one connection taken off, the pclk port from its
+# root buffer and a dout pin from its capture flop.
+NEGATIVE_DIR = $(MEASURE_DIR)/negative
+
+clock-tree-report-negative: $(MEASURE_DEF)
+	mkdir -p $(NEGATIVE_DIR)
+	sed -E 's/^(    - pclk \( PIN pclk \)) [^+]*/\1 /' $(MEASURE_DEF) > $(NEGATIVE_DIR)/pclk_open.def
+	grep -q '^    - pclk ( PIN pclk ) + USE CLOCK' $(NEGATIVE_DIR)/pclk_open.def
+	! $(MEASURE) scripts/clock_tree.py $(NEGATIVE_DIR)/pclk_open.def --report $(NEGATIVE_DIR)/clock_tree.rpt \
+	  --corners slow $(CLOCK_TREE_LIMITS) > $(NEGATIVE_DIR)/clock_tree.log 2>&1
+	grep '^FAIL pclk has no sinks in func_slow$$' $(NEGATIVE_DIR)/clock_tree.rpt
+
+dout-load-negative: $(MEASURE_DEF)
+	mkdir -p $(NEGATIVE_DIR)
+	sed 's/ ( u_strip_store_0.u_macro dout1\[5\] )//' $(MEASURE_DEF) > $(NEGATIVE_DIR)/dout_open.def
+	! grep -q 'u_strip_store_0.u_macro dout1\[5\]' $(NEGATIVE_DIR)/dout_open.def
+	! $(MEASURE) scripts/dout_load.py $(NEGATIVE_DIR)/dout_open.def --report $(NEGATIVE_DIR)/dout_load.rpt \
+	  --macros $(patsubst %,'%',$(DOUT_MACROS)) $(DOUT_LIMITS) > $(NEGATIVE_DIR)/dout_load.log 2>&1
+	grep '^FAIL u_strip_store_0.u_macro/dout1\[5\] has no net$$' $(NEGATIVE_DIR)/dout_load.rpt
+
 # EQUIVALENCE
 NETLIST ?= $(SYNTH_DIR)/bormio_cmp.v
 SCAN ?= 0
@@ -223,8 +263,16 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
+# The whole sign-off: the command, then the project's own scripts for what it does not measure.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
+
 signoff: $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/full
+	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/full || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	exit $$status
 
 # MODEL
 model-test:
@@ -234,4 +282,4 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-flow check-flow-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci
+.PHONY: check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci
