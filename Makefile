@@ -146,9 +146,15 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 
 # PICTURE
 PICTURE_STAGE ?= 3_place
+PICTURE_RESOLUTION ?= 3
 picture: $(FLOW_DIR)/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE).png \
-	  PICTURE_RESOLUTION=3 PICTURE_HIDDEN_LAYERS="li1 met1 met4 met5" openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_HIDDEN_LAYERS="li1 met1 met4 met5" openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# The README's picture: the final layout at 5 um a pixel, with met2 and met3 shown.
+runs/bormio_cmp_layout.png: $(FLOW_DIR)/6_final.odb
+	$(MAKE) --no-print-directory picture PICTURE_STAGE=6_final PICTURE_RESOLUTION=5
+	cp $(FLOW_DIR)/6_final.png $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD_DIR)/views

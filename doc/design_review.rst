@@ -93,19 +93,22 @@ are runs of the top-level testbench (``+test=NAME``) or records under ``runs/``.
      - serious
      - Each region at most 60% at placement. Candidates and sense-buffer readers may use the column
        channel.
-     - Region density measured on the placed design; congestion map in the run record
+     - Region density measured by the floorplan check on the placed design: open at 70.2%
+       (runs/region_density.rst)
    * - DR-14
      - The stage budget had no wire allowance.
      - serious
      - 8.0 ns a stage, at most five adder levels and four where wires exceed 1 mm. Squares in
        carry-save form. The crossing stage is named in the display table.
-     - Placed timing at the slow corner within 5% of the period; worst paths in the run record
+     - Placed timing at the slow corner within 5% of the period (+0.261 ns after the placement's
+       setup repair); worst paths in runs/placement.rst
    * - DR-15
      - The ECO margin sat on paths that the ECO barely moves, while dout nets near their limit fail.
      - serious
      - Capture flops within 90 um of the dout pins (under 22 fF of wire). 12% capacitance and slew
        margin on every net in the frozen run.
-     - Own dout capacitance script; the ECO's sign-off at the new capacitance
+     - ``dout-load`` on the final layout (worst wire 3.36 fF, worst load with 12% margin 5.65 fF);
+       the ECO's sign-off at the new capacitance, not yet run
    * - DR-16
      - 56% is not sign-off's utilization figure, which counts macros and taps.
      - minor

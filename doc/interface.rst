@@ -114,21 +114,21 @@ Registers
 All registers are 32 bits at 4-byte addresses. An access to an address not listed here ends
 with PSLVERR, reads 0 and changes nothing. Writes to read-only bits are ignored.
 
-==============  =======  ======  ===================================================
-Address         Name     Access  Reset
-==============  =======  ======  ===================================================
-0x000           CTRL     RW      0x0000_0000
-0x004           STATUS   RO      see below
-0x008           EVENTS   W1C     0x0000_0000
-0x00C           IRQ_EN   RW      0x0000_00FF
-0x010           JOB      RW      0x0000_0000
-0x014           CMD      WO      reads 0
-0x018           PROGRESS RO      0x0000_0000
-0x01C           ID       RO      0x0B0C_0100 + K
-0x020 + 4 m     MAP_BASE RW      0x0000_0000, one for each map m = 0 to 5
-0x400 - 0x7FC   GRID0    RW      SRAM, threshold points, word (paddr >> 2) & 255
-0x800 - 0xBFC   GRID1    RW      SRAM, gain points, word (paddr >> 2) & 255
-==============  =======  ======  ===================================================
+==============  ========  ======  ===================================================
+Address         Name      Access  Reset
+==============  ========  ======  ===================================================
+0x000           CTRL      RW      0x0000_0000
+0x004           STATUS    RO      see below
+0x008           EVENTS    W1C     0x0000_0000
+0x00C           IRQ_EN    RW      0x0000_00FF
+0x010           JOB       RW      0x0000_0000
+0x014           CMD       WO      reads 0
+0x018           PROGRESS  RO      0x0000_0000
+0x01C           ID        RO      0x0B0C_0100 + K
+0x020 + 4 m     MAP_BASE  RW      0x0000_0000, one for each map m = 0 to 5
+0x400 - 0x7FC   GRID0     RW      SRAM, threshold points, word (paddr >> 2) & 255
+0x800 - 0xBFC   GRID1     RW      SRAM, gain points, word (paddr >> 2) & 255
+==============  ========  ======  ===================================================
 
 CTRL
 ~~~~
