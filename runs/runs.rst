@@ -1,22 +1,56 @@
 Runs
 ====
 
-All runs are of the full design at K = 3 on sky130hd, 100 MHz, on 8 threads.
+All runs are of the full design at K = 3 on sky130hd at 100 MHz, on a die of 2,122.44 x 3,183.66 um
+(6.757 mm2), with 8 threads.
 
-=========================  ==========  =========  ========  ========  ===========  =====  ==========
-Run                        Stage       WNS (ns)   TNS (ns)  Hold      Overflow     DRC    Die (mm2)
-=========================  ==========  =========  ========  ========  ===========  =====  ==========
-trial, K = 4, commit 0a5158b  placement   -12.44     -1402.8   n/a       n/a          n/a    6.76
-trial, commit 6e0337c      placement   -0.95      -16.0     n/a       n/a          n/a    6.76
-flow, commit 603407c       placement   -3.75      -19.9     n/a       n/a          n/a    6.76
-flow, commit 603407c       clock tree  +0.23      0         +0.150    n/a          n/a    6.76
-flow, commit 603407c       routed      +0.28      0         +0.096    0            0      6.76
-sign-off, commit 603407c   whole run   +0.32      n/a       -2.80     n/a          0      6.76
-=========================  ==========  =========  ========  ========  ===========  =====  ==========
+======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
+Run                     Commit   Stage       WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC       Area (mm2)
+======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
+trial, K = 4            0a5158b  placement   -12.44      -1402.8   n/a        n/a       n/a       n/a
+trial                   6e0337c  placement   -0.95       -16.0     n/a        n/a       n/a       n/a
+flow                    603407c  placement   -3.75       -19.9     n/a        n/a       n/a       4.797
+flow                    603407c  clock tree  +0.23       0         +0.150     n/a       n/a       n/a
+flow                    603407c  routed      +0.28       0         +0.096     0         0         n/a
+sign-off, whole         603407c  routed      +0.32       n/a       -2.80      n/a       0         n/a
+flow, grid word         8b88e62  placement   -3.005      -103.6    n/a        n/a       n/a       4.791
+flow, placement repair  cea2d57  placement   +0.413      0         n/a        n/a       n/a       4.783
+flow, tie fix           6447dd0  placement   +0.261      0         n/a        n/a       n/a       4.783
+flow, tie fix           6447dd0  clock tree  +0.428      0         +0.148     n/a       n/a       4.817
+flow, tie fix           6447dd0  routed      +0.415      0         +0.093     0         0         n/a
+flow, tie fix           6447dd0  routed ECO  +0.145      0         +0.144     0         0         4.844
+sign-off, slack         e8aa3dc  routed ECO  +0.231      n/a       +0.127     n/a       n/a       n/a
+sign-off, slack         6447dd0  routed ECO  +0.264      n/a       +0.144     n/a       n/a       n/a
+sign-off, whole         e34c8db  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
-Placement slack is before timing repair, with ideal clocks. The routed figures are the flow's own
-extraction; the sign-off figures are its extraction at every corner and mode (hold -2.80 ns is shift
-mode at ss, see below).
+Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
+placement's setup repair from commit cea2d57 on, with ideal clocks; before it, and at 8b88e62, it
+is the slack before any timing repair. The flow's routed figures from the routed ECO on use the
+kit's extraction rules (maximum at ss, minimum at ff); earlier ones used the platform's. Overflow
+0 means that global routing left no edge over its full capacity (about 1,250 edges were over the
+adjusted capacity, each with free tracks). Area is the design area from the layout tool, standard
+cells and macros together (for the whole sign-off run, its cell area of 1.560 mm2 plus the
+macros' 3.227 mm2). The sign-off rows are the command's own extraction at every corner and
+mode.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 8b88e62, after the base-grid read word gained its register. The
+outline was then fitted again on the frozen scan netlist (``flow/floorplan.py --fit``): 1.265 mm2
+of cells need a die 2,122.44 um wide for 56%, the width already in use, so the outline stands at
+2,122.44 x 3,183.66 um, 6,757,145 um2, aspect 1.5000. Later RTL changes need a reason from a
+report, the review table or a failing test.
+
+Records
+-------
+
+- Trial placement and the first sign-off run are below.
+- Placement at RTL freeze, worst paths, the chain check and the constant trees: placement.rst.
+- Region density and the attempts at it: region_density.rst.
+- Slew, the routed ECO and the slack and electrical runs: routed_eco.rst.
+- The whole sign-off run on commit e34c8db: signoff_e34c8db.rst, with the figures in signoff.csv.
 
 Trial placement
 ---------------

@@ -1,0 +1,19 @@
+name,figure,value
+bormio_cmp,bench_cycles,26238
+bormio_cmp,bench_display_latency_cycles,12
+bormio_cmp,bench_display_pixels_per_cycle,1
+bormio_cmp,bench_reencode_cycles_per_block,3
+bormio_cmp,cell_area_um2,1.56017e+06
+bormio_cmp,core_area_um2,6.65002e+06
+bormio_cmp,die_area_um2,6.75713e+06
+bormio_cmp,die_aspect,1.5
+bormio_cmp,excepted_endpoints,1497
+bormio_cmp,exceptions,13
+bormio_cmp,hold_slack_ns,0.143971
+bormio_cmp,max_delays_ns,30
+bormio_cmp,period_ns,10
+bormio_cmp,power_mw,183.974
+bormio_cmp,setup_slack_ns,0.263746
+bormio_cmp,synth_cells,92934
+bormio_cmp,timed_endpoints,120928
+bormio_cmp,wire_length_um,6.63524e+06
