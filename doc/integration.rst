@@ -62,5 +62,21 @@ Physical view
 Hand-off views
 --------------
 
-``make`` builds the GDS, the routed netlist and DEF under ``build/flow/``, and the constraints are
-in ``constraints/``. A target that collects LEF, Liberty and SPEF for hand-off is not written yet.
+``make handoff`` collects the views of the routed block under ``build/handoff/``:
+
+========================  ==================================================================
+File                      Content
+========================  ==================================================================
+bormio_cmp.gds            layout, the SRAMs' own GDS merged in
+bormio_cmp.v, .def        routed netlist (with scan) and layout
+bormio_cmp.lef            abstract: pins and the obstructions of every layer in use
+bormio_cmp_pins.csv       every signal pin with its edge, layer and centre, in edge order
+bormio_cmp_func.sdc       functional constraints with every value resolved
+bormio_cmp_shift.sdc      scan shift constraints, likewise
+bormio_cmp_CORNER.lib     timing model at slow (ss, 1.60 V, 100 C), typical and fast corners
+bormio_cmp_CORNER.spef    parasitics of the same corner, from the kit's extraction rules
+========================  ==================================================================
+
+The timing models are written from the functional constraints without their input drivers, each
+corner in a session of its own. Paths through the SRAMs rest on their typical-only Liberty at
+every corner, so those arcs are estimates.
