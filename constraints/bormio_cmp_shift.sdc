@@ -44,10 +44,11 @@ set_output_delay {*}$pclk_outside -max 10.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
 # CROSSINGS
-# The bridge's handshake registers capture only in functional mode. In shift they load their scan
-# input, and the one chain hop from pclk to clk flops passes the lockup latch, which holds for half
-# a cycle, so no hold relation is timed from pclk to clk.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The clk-side registers of the bridge take pclk data only at their functional inputs, which the
+# scan enable shuts out in shift (the scan flush on the final netlist shows every flop loading its
+# scan input), so their hold from pclk is not timed. The chain's own hop from pclk to clk flops
+# passes the lockup latch and stays timed.
+set_false_path -hold -from [get_clocks pclk] -to [get_pins {u_apb_bridge.bus_*_q*/D u_apb_bridge.u_sync_clk.stage1_q*/D}]
 
 # RESETS
 # With the synchronizers bypassed, each reset pin follows its port and must settle within half a shift cycle.
