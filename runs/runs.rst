@@ -22,6 +22,7 @@ flow, tie fix           6447dd0  routed ECO  +0.145      0         +0.144     0 
 sign-off, slack         e8aa3dc  routed ECO  +0.231      n/a       +0.127     n/a       n/a       n/a
 sign-off, slack         6447dd0  routed ECO  +0.264      n/a       +0.144     n/a       n/a       n/a
 sign-off, whole         e34c8db  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+sign-off, whole         95d1792  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
@@ -50,7 +51,9 @@ Records
 - Placement at RTL freeze, worst paths, the chain check and the constant trees: placement.rst.
 - Region density and the attempts at it: region_density.rst.
 - Slew, the routed ECO and the slack and electrical runs: routed_eco.rst.
-- The whole sign-off run on commit e34c8db: signoff_e34c8db.rst, with the figures in signoff.csv.
+- The whole sign-off run on commit e34c8db: signoff_e34c8db.rst.
+- The whole sign-off run on commit 95d1792, with the project's scripts: signoff_95d1792.rst, with
+  the figures in signoff.csv.
 
 Trial placement
 ---------------

@@ -7,7 +7,7 @@ bormio_cmp,cell_area_um2,1.56017e+06
 bormio_cmp,core_area_um2,6.65002e+06
 bormio_cmp,die_area_um2,6.75713e+06
 bormio_cmp,die_aspect,1.5
-bormio_cmp,excepted_endpoints,1497
+bormio_cmp,excepted_endpoints,1496
 bormio_cmp,exceptions,13
 bormio_cmp,hold_slack_ns,0.143971
 bormio_cmp,max_delays_ns,30
