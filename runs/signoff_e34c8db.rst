@@ -41,7 +41,7 @@ Notes of the run
   gives.
 - Power comes from the ``workload`` run without cell delays, so glitch power is left out.
 - The RTL check compared 1,361 of 74,284 points (in the decode streams' horizontal products) on
-  20,000 random cycles, not by proof. eqcheck proves the routed netlist equal to the RTL in CI.
+  20,000 random cycles, not by proof. CI proves the routed netlist equal to the RTL with the equivalence checker.
 - Equivalence and the RTL check compare with ``scan_en`` and ``test_mode`` low, and leave the scan
   outputs out. The scan shift simulation covers the chains.
 
