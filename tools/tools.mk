@@ -9,6 +9,10 @@ synthesize = $(SYNTH_ENV) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(3)/synth.lo
 # $(call layout,script,log)
 layout = laypnr -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
+# GLOBAL-ROUTE OVERFLOW
+# $(call route_overflow,report,stage logs)
+route_overflow = python3 tools/route_overflow.py $(1) $(2)
+
 # SIMULATION
 # $(call simulate,file list,top,seed)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
