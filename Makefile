@@ -144,6 +144,21 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py $(FLOW_DIR)/3_place.def \
 	  --floorplan $(FLOW_DIR)/2_floorplan.def --netlist $(SYNTH_DIR)/bormio_cmp.v
 
+# The check must fail on a copy of the placement with every cell pushed into the west quarter of
+# the die, a band packed far above the average while the channels stay empty, and on the kept
+# floorplan whose macros break their clearances.
+FLOORPLAN_NEGATIVE_DIR = $(BUILD_DIR)/floorplan_negative
+
+check-floorplan-negative: $(FLOW_DIR)/3_place.odb
+	mkdir -p $(FLOORPLAN_NEGATIVE_DIR)
+	python3 tests/cases/packed_band.py $(FLOW_DIR)/3_place.def $(FLOORPLAN_NEGATIVE_DIR)/packed_band.def
+	! openroad -python -exit scripts/check_floorplan.py $(FLOORPLAN_NEGATIVE_DIR)/packed_band.def \
+	  --floorplan $(FLOW_DIR)/2_floorplan.def --netlist $(SYNTH_DIR)/bormio_cmp.v > $(FLOORPLAN_NEGATIVE_DIR)/packed_band.log 2>&1
+	grep '^FAIL region density .* points above the average' $(FLOORPLAN_NEGATIVE_DIR)/packed_band.log
+	! openroad -python -exit scripts/check_floorplan.py tests/cases/bad_floorplan.def \
+	  --netlist tests/cases/bad_floorplan.v > $(FLOORPLAN_NEGATIVE_DIR)/bad_floorplan.log 2>&1
+	grep '^FAIL' $(FLOORPLAN_NEGATIVE_DIR)/bad_floorplan.log
+
 # PICTURE
 PICTURE_STAGE ?= 3_place
 PICTURE_RESOLUTION ?= 3
@@ -162,12 +177,14 @@ clean:
 FORCE:
 
 # FLOW CHECK
-# Negative slack, router markers or an incomplete timing set-up fail unless signoff/pending lists them.
+# Negative slack, router markers, global-route overflow or an incomplete timing set-up fail unless
+# signoff/pending lists them.
 # The reset ports are bounded by set_max_delay in place of an input delay, and apb_paddr[1:0] are
 # ignored by the bridge, so check_setup may name exactly these.
 CHECK_SETUP_EXPECTED = rst_n presetn apb_paddr[0] apb_paddr[1]
 
 check-flow: $(FLOW_DIR)/5_eco.odb
+	$(call route_overflow,$(FLOW_DIR)/reports/5_eco_overflow.rpt,$(FLOW_DIR)/5_route.log $(FLOW_DIR)/5_eco.log)
 	python3 scripts/check_flow.py $(FLOW_DIR)/reports --expected $(CHECK_SETUP_EXPECTED)
 
 # The check must fail on the kept report with a negative setup slack.
@@ -262,6 +279,7 @@ scan-flush-bug:
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/bormio_cmp.toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
@@ -276,7 +294,7 @@ SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
 signoff: $(FLOW_DIR)/6_final.gds
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
@@ -288,4 +306,4 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci
+.PHONY: check-floorplan-negative check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci

@@ -144,7 +144,7 @@ def check_utilization(def_file, limit):
         fail(f"utilization {share:.1f}% is over {limit:.1f}%")
 
 
-def check_region_density(block, tile, limit):
+def check_region_density(block, tile, spread):
     core = box_of(block, block.getDieArea())
     columns = int((core[2] - core[0]) // tile) + 1
     rows = int((core[3] - core[1]) // tile) + 1
@@ -170,15 +170,22 @@ def check_region_density(block, tile, limit):
         row = int(((box[1] + box[3]) / 2 - core[1]) // tile)
         column = int(((box[0] + box[2]) / 2 - core[0]) // tile)
         used[row][column] += (box[2] - box[0]) * (box[3] - box[1])
+    # A tile counts only where at least a quarter of it is placeable, so slivers beside the macros
+    # do not decide the figure. The average is taken over all placeable area.
+    average = sum(map(sum, used)) / sum(map(sum, free))
     tiles = [(used[r][c] / free[r][c], r, c) for r in range(rows) for c in range(columns) if free[r][c] > 0.25 * tile * tile]
     if not tiles:
         fail("no placeable tile found for the density check")
         return
     density, row, column = max(tiles)
-    note(f"highest region density {100 * density:.1f}% in the {tile:.0f} um tile at "
-         f"({core[0] + column * tile:.0f}, {core[1] + row * tile:.0f}); {sum(1 for t in tiles if t[0] > limit)} of {len(tiles)} tiles over {100 * limit:.0f}%")
-    if density > limit:
-        fail(f"region density {100 * density:.1f}% is over {100 * limit:.0f}%")
+    excess = 100 * (density - average)
+    over = sum(1 for t in tiles if 100 * (t[0] - average) > spread)
+    note(f"placed density {100 * average:.1f}% on average over the placeable area; densest {tile:.0f} um tile "
+         f"{100 * density:.1f}% at ({core[0] + column * tile:.0f}, {core[1] + row * tile:.0f}), "
+         f"{excess:+.1f} points; {over} of {len(tiles)} tiles more than {spread:.0f} points above the average")
+    if excess > spread:
+        fail(f"region density {100 * density:.1f}% is {excess:.1f} points above the average {100 * average:.1f}%, "
+             f"more than {spread:.0f}")
 
 
 # MACROS AND KEEP-OUTS
@@ -486,7 +493,7 @@ def main():
     print(f"check_floorplan: {arguments.placed}")
     target = float(os.environ["CORE_UTILIZATION"])
     check_utilization(arguments.floorplan or arguments.placed, target + 1.0)
-    check_region_density(block, float(os.environ["DENSITY_TILE"]), float(os.environ["REGION_DENSITY_LIMIT"]))
+    check_region_density(block, float(os.environ["DENSITY_TILE"]), float(os.environ["DENSITY_SPREAD"]))
     check_macros(block, float(os.environ["MACRO_CHANNEL"]), float(os.environ["MACRO_EDGE_CLEARANCE"]),
                  float(os.environ["CAPTURE_REACH"]))
     check_pins(block, declared_ports(arguments.netlist))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed layout's own reports to zero slack, zero router markers and a clean timing set-up."""
+"""Holds the routed layout's own reports to zero slack, router markers and overflow, and a clean timing set-up."""
 import argparse
 import fnmatch
 import re
@@ -56,6 +56,21 @@ def main():
         print(f"router markers {markers}")
         if markers and not listed("flow_drc", keys):
             failures.append(f"flow_drc: {markers} markers")
+
+    # GLOBAL-ROUTE OVERFLOW
+    # An edge over its adjusted capacity still has free tracks; only one over its full capacity is overflow.
+    overflow = args.reports / "5_eco_overflow.rpt"
+    if not overflow.exists():
+        failures.append("flow_overflow: no overflow report")
+    else:
+        rows = [line.split() for line in overflow.read_text().splitlines() if line.strip()]
+        over = [row for row in rows if len(row) < 3 or row[1] != "full_capacity_overflow" or row[2] != "0"]
+        adjusted = [int(row[4]) for row in rows if len(row) > 4 and row[3] == "adjusted_edges"]
+        print(f"global routes {len(rows)}, {len(over)} with overflow; last {adjusted[-1] if adjusted else 0} edges over the adjusted capacity")
+        if not rows:
+            failures.append("flow_overflow: no global route in the report")
+        elif over and not listed("flow_overflow", keys):
+            failures.append(f"flow_overflow: {' '.join(over[0])}")
 
     # SLEW, CAPACITANCE AND FANOUT
     electrical = args.reports / "5_eco_electrical.rpt"

@@ -1,4 +1,5 @@
 # FLOORPLAN AND SCAN CHECK
 export CAPTURE_REACH = 90
 export DENSITY_TILE = 300
-export REGION_DENSITY_LIMIT = 0.60
+# No tile of placeable area may stand more than this many points above the placed average.
+export DENSITY_SPREAD = 10
