@@ -9,6 +9,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
+include eco/kit_setup.mk eco/kit_eco.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
@@ -122,22 +123,27 @@ HANDOFF_DIR = $(BUILD_DIR)/handoff
 
 handoff: $(HANDOFF_DIR)/bormio_cmp.lef
 
-$(HANDOFF_DIR)/bormio_cmp.lef: $(FLOW_DIR)/6_final.gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/bormio_cmp.gds
-	cp $(FLOW_DIR)/6_final.v $(HANDOFF_DIR)/bormio_cmp.v
-	cp $(FLOW_DIR)/6_final.def $(HANDOFF_DIR)/bormio_cmp.def
+# $(call handoff_views,layout without extension,folder,environment)
+define handoff_views
+	rm -rf $(2)
+	mkdir -p $(2)
+	cp $(1).gds $(2)/bormio_cmp.gds
+	cp $(1).v $(2)/bormio_cmp.v
+	cp $(1).def $(2)/bormio_cmp.def
 	for mode in func shift; do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=slow HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) \
-	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$mode.log) || exit 1; \
+	  $(3) HANDOFF_MODE=$$mode HANDOFF_CORNER=slow HANDOFF_DIR=$(2) HANDOFF_DB=$(1).odb \
+	    $(call layout,flow/handoff.tcl,$(2)/handoff_$$mode.log) || exit 1; \
 	done
-	sed '/^set_driving_cell/d' $(HANDOFF_DIR)/bormio_cmp_func.sdc > $(HANDOFF_DIR)/bormio_cmp_model.sdc
+	sed '/^set_driving_cell/d' $(2)/bormio_cmp_func.sdc > $(2)/bormio_cmp_model.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_MODE=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) FLOW_DIR=$(FLOW_DIR) \
-	    $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
+	  $(3) HANDOFF_MODE=model HANDOFF_CORNER=$$corner HANDOFF_DIR=$(2) HANDOFF_DB=$(1).odb \
+	    $(call layout,flow/handoff.tcl,$(2)/handoff_$$corner.log) || exit 1; \
 	done
-	ls -l $(HANDOFF_DIR)
+	ls -l $(2)
+endef
+
+$(HANDOFF_DIR)/bormio_cmp.lef: $(FLOW_DIR)/6_final.gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)
+	$(call handoff_views,$(FLOW_DIR)/6_final,$(HANDOFF_DIR),)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -231,6 +237,57 @@ dout-load-negative: $(MEASURE_DEF)
 	  --macros $(patsubst %,'%',$(DOUT_MACROS)) $(DOUT_LIMITS) > $(NEGATIVE_DIR)/dout_load.log 2>&1
 	grep '^FAIL u_strip_store_0.u_macro/dout1\[5\] has no net$$' $(NEGATIVE_DIR)/dout_load.rpt
 
+# CLOCK TREE PATHS
+# Tree cells by kind and level, the paths at ss with the delay of every level, and insertion and skew
+# at every mode and corner beside the hand-off timing models.
+CLOCK_TREE_PATHS_DIR = $(BUILD_DIR)/clocktree
+
+clock-tree-paths: $(MEASURE_DEF)
+	$(MEASURE) scripts/clock_tree_paths.py $(MEASURE_DEF) --report-dir $(CLOCK_TREE_PATHS_DIR) --handoff $(HANDOFF_DIR)
+
+# The report must fail on a copy of the layout with the pclk port taken off its root buffer.
+clock-tree-paths-negative: $(MEASURE_DEF)
+	mkdir -p $(CLOCK_TREE_PATHS_DIR)/negative
+	sed -E 's/^(    - pclk \( PIN pclk \)) [^+]*/\1 /' $(MEASURE_DEF) > $(CLOCK_TREE_PATHS_DIR)/negative/pclk_open.def
+	grep -q '^    - pclk ( PIN pclk ) + USE CLOCK' $(CLOCK_TREE_PATHS_DIR)/negative/pclk_open.def
+	! $(MEASURE) scripts/clock_tree_paths.py $(CLOCK_TREE_PATHS_DIR)/negative/pclk_open.def \
+	  --report-dir $(CLOCK_TREE_PATHS_DIR)/negative --corners slow > $(CLOCK_TREE_PATHS_DIR)/negative/clock_tree_paths.log 2>&1
+	grep '^FAIL pclk reaches no sink$$' $(CLOCK_TREE_PATHS_DIR)/negative/cells.rpt
+
+.PHONY: clock-tree-paths clock-tree-paths-negative
+
+# ECO CENSUS OF THE FROZEN LAYOUT
+# Each scene is timed in a session of its own on its own extraction, and the report joins them. A scene
+# that fails still leaves its record, so the report names what failed, and a crash leaves none, which
+# fails the report.
+CENSUS_DIR = $(BUILD_DIR)/census
+CENSUS_SCENES = func_slow func_typical func_fast shift_fast
+CENSUS_STAGES = synth=$(SYNTH_DIR)/bormio_cmp.v place=$(FLOW_DIR)/3_place.def cts=$(FLOW_DIR)/4_cts.def \
+                route=$(FLOW_DIR)/5_route.def
+
+frozen-margins: $(CENSUS_SCENES:%=$(CENSUS_DIR)/%.json)
+	$(MEASURE) scripts/frozen_margins.py report --out $(CENSUS_DIR) --report $(CENSUS_DIR)/frozen_margins.rpt \
+	  --def-file $(MEASURE_DEF)
+
+$(CENSUS_DIR)/%.json: $(MEASURE_DEF) scripts/frozen_margins.py
+	@mkdir -p $(CENSUS_DIR)
+	rm -f $@
+	-$(MEASURE) scripts/frozen_margins.py measure $(MEASURE_DEF) --scene $* --out $(CENSUS_DIR) \
+	  --stages $(CENSUS_STAGES) --netlist $(FLOW_DIR)/6_final.v > $(CENSUS_DIR)/$*.log 2>&1
+
+# The census must fail on a copy of the layout whose clk port drives nothing.
+CENSUS_NEGATIVE_DIR = $(CENSUS_DIR)/negative
+
+frozen-margins-negative: $(MEASURE_DEF)
+	mkdir -p $(CENSUS_NEGATIVE_DIR)
+	sed -E 's/^(    - clk \( PIN clk \)) [^+]*/\1 /' $(MEASURE_DEF) > $(CENSUS_NEGATIVE_DIR)/clk_open.def
+	grep -q '^    - clk ( PIN clk ) + USE CLOCK' $(CENSUS_NEGATIVE_DIR)/clk_open.def
+	! $(MEASURE) scripts/frozen_margins.py measure $(CENSUS_NEGATIVE_DIR)/clk_open.def --scene func_slow \
+	  --sections banned --out $(CENSUS_NEGATIVE_DIR) > $(CENSUS_NEGATIVE_DIR)/census.log 2>&1
+	grep '^FAIL clock port clk reaches no register$$' $(CENSUS_NEGATIVE_DIR)/func_slow.rpt
+
+.PHONY: frozen-margins frozen-margins-negative
+
 # EQUIVALENCE
 NETLIST ?= $(SYNTH_DIR)/bormio_cmp.v
 SCAN ?= 0
@@ -287,15 +344,25 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off: the command, then the project's own scripts for what it does not measure.
-# Every step runs, and the target fails if any of them failed.
+# The whole sign-off: the command on both configurations, the frozen block and the kit-update
+# ECO, then the project's own scripts on both layouts. Every step runs, and the target fails if any
+# of them failed. SIGNOFF_LAYOUTS can narrow it to one layout.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
+SIGNOFF_ECO_CONFIG = signoff/bormio_cmp_eco.toml
+SIGNOFF_ECO_SCRIPTS = kit-rcx-check kit-rcx-check-negative kit-eco-banned-negative kit-eco-checks
+SIGNOFF_LAYOUTS ?= frozen eco
 
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds)
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
-	for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	if [ -n "$(filter frozen,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/full || status=1; \
+	  for step in $(SIGNOFF_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
+	if [ -n "$(filter eco,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco || status=1; \
+	  for step in $(SIGNOFF_ECO_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
 	exit $$status
 
 # MODEL

@@ -1,5 +1,6 @@
 # One corner a session, because with several corners loaded a timing model takes delays from the
-# wrong one. A session of mode func or shift writes that mode's constraints with every value resolved.
+# wrong one. The extraction rules of each corner come from the environment, so that the ECO's views
+# read the scaled ones. A session of mode func or shift writes that mode's constraints with every value resolved.
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_DIR)
@@ -15,7 +16,7 @@ read_liberty $cell_libs($corner)
 foreach lib $::env(SRAM_FLOW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(HANDOFF_DB)
 
 set ::clock_tree_built 1
 
@@ -34,6 +35,7 @@ set_propagated_clock [all_clocks]
 # PARASITICS AND TIMING MODEL
 extract_parasitics -ext_model_file $rules($corner)
 write_spef $folder/bormio_cmp_$corner.spef
+read_spef $folder/bormio_cmp_$corner.spef
 write_timing_model -library_name bormio_cmp_$corner $folder/bormio_cmp_$corner.lib
 
 # ABSTRACT AND PINS

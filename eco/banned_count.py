@@ -1,0 +1,32 @@
+#!/usr/bin/env python3
+"""Counts the instances of banned cells in a netlist."""
+import argparse
+import collections
+import re
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("--banned", required=True, help="file of banned cell names, one a line")
+options = parser.parse_args()
+
+banned = {line.strip() for line in open(options.banned) if line.strip()}
+if not banned:
+    sys.exit(f"FAIL no banned cells in {options.banned}")
+text = open(options.netlist).read()
+if not re.search(r"^module bormio_cmp\b", text, re.M):
+    sys.exit(f"FAIL no module bormio_cmp in {options.netlist}")
+
+# Every cell instance of the flat netlist, as "master name (" at the start of a line
+instances = re.findall(r"^\s*(sky130_\w+)\s+\S+\s*\(", text, re.M)
+if not instances:
+    sys.exit(f"FAIL no cell instances in {options.netlist}")
+found = collections.Counter(master for master in instances if master in banned)
+
+print(f"banned instances in {options.netlist}: {sum(found.values())} of {len(instances)} cells")
+for master, count in sorted(found.items()):
+    print(f"  {master:36s} {count}")
+if found:
+    print(f"FAIL {sum(found.values())} banned instances")
+    sys.exit(1)
+print("PASS no banned instance")
