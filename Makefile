@@ -262,6 +262,7 @@ clock-tree-paths-negative: $(MEASURE_DEF)
 # fails the report.
 CENSUS_DIR = $(BUILD_DIR)/census
 CENSUS_SCENES = func_slow func_typical func_fast shift_fast
+CENSUS_NETLIST ?= $(FLOW_DIR)/6_final.v
 CENSUS_STAGES = synth=$(SYNTH_DIR)/bormio_cmp.v place=$(FLOW_DIR)/3_place.def cts=$(FLOW_DIR)/4_cts.def \
                 route=$(FLOW_DIR)/5_route.def
 
@@ -273,7 +274,7 @@ $(CENSUS_DIR)/%.json: $(MEASURE_DEF) scripts/frozen_margins.py
 	@mkdir -p $(CENSUS_DIR)
 	rm -f $@
 	-$(MEASURE) scripts/frozen_margins.py measure $(MEASURE_DEF) --scene $* --out $(CENSUS_DIR) \
-	  --stages $(CENSUS_STAGES) --netlist $(FLOW_DIR)/6_final.v > $(CENSUS_DIR)/$*.log 2>&1
+	  --stages $(CENSUS_STAGES) --netlist $(CENSUS_NETLIST) > $(CENSUS_DIR)/$*.log 2>&1
 
 # The census must fail on a copy of the layout whose clk port drives nothing.
 CENSUS_NEGATIVE_DIR = $(CENSUS_DIR)/negative

@@ -143,6 +143,18 @@ kit-eco-xprop: $(KIT_ECO_FINAL).gds
 kit-eco-equivalence: $(KIT_ECO_FINAL).gds
 	$(MAKE) --no-print-directory equivalence NETLIST=$(KIT_ECO_FINAL).v SCAN=1
 
+# MARGINS AND CLOCK TREE OF THE ECO LAYOUT
+# The frozen layout's census and clock-tree paths again, on the ECO layout at the scaled rules.
+.PHONY: kit-eco-margins kit-eco-clock-tree-paths
+
+kit-eco-margins: $(KIT_ECO_FINAL).gds
+	$(MAKE) --no-print-directory frozen-margins MEASURE_DEF=$(KIT_ECO_FINAL).def CENSUS_NETLIST=$(KIT_ECO_FINAL).v \
+	  CENSUS_DIR=$(KIT_ECO_DIR)/census $(KIT_ECO_RULES_ENV)
+
+kit-eco-clock-tree-paths: $(KIT_ECO_FINAL).gds
+	$(MAKE) --no-print-directory clock-tree-paths MEASURE_DEF=$(KIT_ECO_FINAL).def \
+	  CLOCK_TREE_PATHS_DIR=$(KIT_ECO_DIR)/clocktree HANDOFF_DIR=$(KIT_ECO_HANDOFF_DIR) $(KIT_ECO_RULES_ENV)
+
 # HAND-OFF VIEWS OF THE ECO LAYOUT
 # The same views as the frozen block's, with parasitics and timing models from the scaled rules.
 KIT_ECO_HANDOFF_DIR = $(BUILD_DIR)/handoff_kit_eco

@@ -453,7 +453,8 @@ def check_layers(block, def_file):
     with open(def_file) as source:
         text = source.read()
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-    wired = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets.group(1))) if nets else set()
+    # A wire runs between two points. A single point with a via is pin access and may start on li1.
+    wired = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)(?:\s+\d+)?\s+\([^)]*\)\s+\(", nets.group(1))) if nets else set()
     stray = wired - {"met1", "met2", "met3", "met4", "met5"}
     if stray:
         fail(f"signal wires on {sorted(stray)}")
