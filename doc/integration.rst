@@ -30,6 +30,38 @@ Software
 - After CMD.ABORT the sense link is drained through the aborted strip's ``sns_last``. If the
   front end's measurement was never started, software ends the drain with CMD.DRAIN_END.
 
+Clock trees
+-----------
+
+Both clock pins are on the north edge, and each clock is balanced over its own tree inside the
+block. The chip's clock tree must deliver ``clk`` and ``pclk`` to the pins with the block's insertion
+taken into account, since the port budgets below count from the mean arrival at the block's
+registers, not from the pin. The chip therefore balances its own registers that talk to the block
+against the pin's arrival plus the block's mean insertion, and keeps the skew it adds to the
+boundary within the 0.3 ns of setup uncertainty that the budgets already hold.
+
+Insertion of the frozen layout in ns from the pin's edge, over the register clock pins, at each
+corner with the kit's extraction rules (``make clock-tree-paths``, commit 9b0de4d). Mode ``shift``
+gives the same figures, because the modes differ only in constants. Port registers are those that
+capture an input or launch an output through logic alone (463 on ``clk``, 79 on ``pclk``).
+
+=====  ======  =====  =====  =====  ============  ==============  ==========
+Clock  Corner  Min    Mean   Max    Skew, all     Skew, port      Pin (fF)
+                                    registers     registers
+=====  ======  =====  =====  =====  ============  ==============  ==========
+clk    ss      5.125  5.744  6.257  0.593         0.345           9.98
+clk    tt      2.840  3.169  3.455  0.317         0.180           9.76
+clk    ff      1.884  2.097  2.279  0.196         0.108           9.66
+pclk   ss      1.264  1.393  1.466  0.069         0.008           27.39
+pclk   tt      0.702  0.775  0.816  0.040         0.004           25.52
+pclk   ff      0.469  0.519  0.547  0.029         0.003           24.10
+=====  ======  =====  =====  =====  ============  ==============  ==========
+
+The timing models (``bormio_cmp_CORNER.lib``) carry the trees as clock tree paths. Their figures are
+in the run record of the clock tree (runs/clock_tree.rst). The insertion comes from the distance
+between the north pin and the registers and from the re-encoder's clock gate, which stands in front
+of 61% of the registers.
+
 Timing at the boundary
 ----------------------
 

@@ -396,6 +396,17 @@ way to abandon a burst.
 Clock gates (``sky130_fd_sc_hd__sdlclkp``, test enable on ``scan_en``) sit in front of each decode
 stream, the drive calculators, the re-encoder and its candidates, the fetcher and the sense writer.
 
+Both clock pins are on the north edge, and each clock is balanced over its own tree inside the
+block. At ss the ``clk`` tree reaches its 24,359 registers 5.13 to 6.26 ns after the pin's edge,
+5.74 ns on average, with 0.59 ns of skew (2.84 to 3.46 ns at tt and 1.88 to 2.28 ns at ff). The
+insertion comes from distance and from one clock gate. The re-encoder's gate stands in front of 61%
+of the registers, which are spread over almost the whole die. The clock takes 2.4 ns from the pin
+to this gate and 3.8 ns from the gate through its subtree to the registers, and every other branch
+of the tree is padded to arrive with it. ``pclk`` reaches its 85 registers in 1.26 to 1.47 ns at
+ss. The port budgets count from the mean arrival at the registers, and the block's timing models
+give the insertion of both trees, against which the chip's clock tree balances the block. The
+trace, the figures at every corner and the settings tried are in the run record of the clock tree.
+
 Scan has eight chains, stitched by location after global placement, with lengths within 2%. A lockup
 latch joins the pclk flops to the clk flops in the one chain that holds both.
 
