@@ -2,12 +2,9 @@
 # The late kit update is taken on the signed-off frozen layout. eco/plan.py decides what replaces
 # each banned instance and writes an edit list, which the replace stage applies to the frozen
 # database. Repair rounds at the scaled extraction follow, then the final views and the GDS.
-export KIT_ECO_ROUNDS = 3
-export KIT_ECO_SETUP_MARGIN = 0.0
-export KIT_ECO_SLEW_MARGIN = 5
-export KIT_ECO_CAP_MARGIN = 5
+include eco/settings.mk
 
-KIT_ECO_STAGE_INPUTS = $(KIT_ECO_DIR)/manifest.txt eco/kit_eco.mk $(LAYOUT_INPUTS)
+KIT_ECO_STAGE_INPUTS = $(KIT_ECO_DIR)/manifest.txt eco/settings.mk $(LAYOUT_INPUTS)
 
 .PHONY: kit-eco kit-eco-plan kit-eco-replace kit-eco-clock kit-eco-balance kit-eco-repair
 

@@ -23,6 +23,9 @@ sign-off, slack         e8aa3dc  routed ECO  +0.231      n/a       +0.127     n/
 sign-off, slack         6447dd0  routed ECO  +0.264      n/a       +0.144     n/a       n/a       n/a
 sign-off, whole         e34c8db  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
 sign-off, whole         95d1792  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+sign-off, whole         9169f24  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+frozen, scaled rules    f8ba49c  final       +0.139      n/a       +0.146     n/a       n/a       n/a
+kit ECO, flow           f8ba49c  kit ECO     +0.007      0         +0.037     0         0         4.847
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
@@ -33,7 +36,8 @@ kit's extraction rules (maximum at ss, minimum at ff); earlier ones used the pla
 adjusted capacity, each with free tracks). Area is the design area from the layout tool, standard
 cells and macros together (for the whole sign-off run, its cell area of 1.560 mm2 plus the
 macros' 3.227 mm2). The sign-off rows are the command's own extraction at every corner and
-mode.
+mode. The row "frozen, scaled rules" is sign-off's slack check on the unchanged frozen layout with
+the kit update's scaled extraction rules, and the kit ECO rows use those rules throughout.
 
 RTL freeze
 ----------
@@ -54,6 +58,11 @@ Records
 - The whole sign-off run on commit e34c8db: signoff_e34c8db.rst.
 - The whole sign-off run on commit 95d1792, with the project's scripts: signoff_95d1792.rst, with
   the figures in signoff.csv.
+- Placement growth by step and net class: placement_growth.rst.
+- The clock tree's insertion, its figures at every corner and the settings tried: clock_tree.rst.
+- The whole sign-off run on commit 9169f24, which signed off the frozen block: signoff_9169f24.rst.
+- The ECO census of the frozen layout: frozen_margins.rst.
+- The late kit update taken by ECO, its set-up, rounds and sign-off: kit_eco.rst.
 
 Trial placement
 ---------------

@@ -2,7 +2,8 @@
 # Runs every CI step, even after a failure, and ends with the count of steps passed and failed.
 set -u
 steps=(tool-check model-test signoff-function gds check-floorplan check-floorplan-negative check-flow check-flow-negative signoff-early
-       equivalence-routed xprop xprop-bug scan-flush scan-flush-bug dout-load dout-load-negative)
+       equivalence-routed xprop xprop-bug scan-flush scan-flush-bug dout-load dout-load-negative
+       kit-setup kit-eco-banned-negative)
 passed=0
 failed=0
 for step in "${steps[@]}"; do

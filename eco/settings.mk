@@ -1,0 +1,7 @@
+# REPAIR AT THE NEW CAPACITANCE
+# Hold is repaired to the constraints' own margin. Slew and capacitance keep 5% in hand, since the
+# scaled rules already carry the kit's added capacitance.
+export KIT_ECO_ROUNDS = 3
+export KIT_ECO_SETUP_MARGIN = 0.0
+export KIT_ECO_SLEW_MARGIN = 5
+export KIT_ECO_CAP_MARGIN = 5
