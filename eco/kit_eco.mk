@@ -34,7 +34,8 @@ $(KIT_ECO_DIR)/1_replace.odb: $(KIT_ECO_DIR)/replace.sha
 
 # CLOCK SLEW
 # Clock nets that the swaps left over their slew aims get a repeater on the trunk or a copy of
-# their driver. A second pass takes the nets that the first one left over.
+# their driver. A second pass takes the nets that the first one left over, and a third the nets of
+# the balance below.
 kit-eco-clock: $(KIT_ECO_DIR)/1_clock2.odb
 
 $(KIT_ECO_DIR)/1_clock1.sha: $(KIT_ECO_DIR)/1_replace.odb FORCE
@@ -43,8 +44,12 @@ $(KIT_ECO_DIR)/1_clock1.sha: $(KIT_ECO_DIR)/1_replace.odb FORCE
 $(KIT_ECO_DIR)/1_clock2.sha: $(KIT_ECO_DIR)/1_clock1.odb FORCE
 	$(call stamp,$(KIT_ECO_DIR)/1_clock1.odb eco/plan.py eco/replace.tcl $(KIT_ECO_STAGE_INPUTS))
 
+$(KIT_ECO_DIR)/1_clock3.sha: $(KIT_ECO_DIR)/1_balance.odb FORCE
+	$(call stamp,$(KIT_ECO_DIR)/1_balance.odb eco/plan.py eco/replace.tcl $(KIT_ECO_STAGE_INPUTS))
+
 KIT_ECO_CLOCK_START_1 = 1_replace
 KIT_ECO_CLOCK_START_2 = 1_clock1
+KIT_ECO_CLOCK_START_3 = 1_balance
 
 $(KIT_ECO_DIR)/1_clock%.odb: $(KIT_ECO_DIR)/1_clock%.sha
 	openroad -python -exit -no_splash -threads $(THREADS) eco/plan.py $(KIT_ECO_DIR)/$(KIT_ECO_CLOCK_START_$*).def --clock-slew --prefix eco_pass$* \
@@ -80,8 +85,8 @@ $(KIT_ECO_DIR)/1_balance.odb: $(KIT_ECO_DIR)/balance.sha
 # REPAIR AT THE NEW CAPACITANCE
 kit-eco-repair: $(KIT_ECO_DIR)/2_repair.odb
 
-$(KIT_ECO_DIR)/repair.sha: $(KIT_ECO_DIR)/1_balance.odb FORCE
-	$(call stamp,$(KIT_ECO_DIR)/1_balance.odb eco/repair.tcl $(KIT_ECO_STAGE_INPUTS))
+$(KIT_ECO_DIR)/repair.sha: $(KIT_ECO_DIR)/1_clock3.odb FORCE
+	$(call stamp,$(KIT_ECO_DIR)/1_clock3.odb eco/repair.tcl $(KIT_ECO_STAGE_INPUTS))
 
 $(KIT_ECO_DIR)/2_repair.odb: $(KIT_ECO_DIR)/repair.sha
 	$(call layout,eco/repair.tcl,$(KIT_ECO_DIR)/2_repair.log)

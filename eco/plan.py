@@ -200,6 +200,12 @@ class Edits:
         self.rerouted.update(f"{name}_{index}_net" for index in range(count))
         return name
 
+    def move(self, iterm, net):
+        pin = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+        self.add(f"eco_move {tcl_name(pin)} {tcl_name(net.getName())}")
+        self.rerouted.add(iterm.getNet().getName())
+        self.rerouted.add(net.getName())
+
     def remove(self, inst):
         inputs, outputs = pins(inst)
         self.add(f"eco_remove {tcl_name(inst.getName())}")
@@ -214,6 +220,20 @@ class Edits:
 SINK_SLEW = 0.24
 TREE_SLEW = 0.45
 FEW_LOADS = 4
+
+
+def free_point(block, start, end):
+    # The point nearest the middle of the wire that lies clear of every macro, so that the
+    # legalizer does not carry the repeater back to one end
+    margin = 5 * block.getDbUnitsPerMicron()
+    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for step in sorted(range(5, 100, 5), key=lambda s: (abs(s - 50), s)):
+        x = start[0] + (end[0] - start[0]) * step / 100
+        y = start[1] + (end[1] - start[1]) * step / 100
+        if not any(b.xMin() - margin <= x <= b.xMax() + margin and b.yMin() - margin <= y <= b.yMax() + margin
+                   for b in boxes):
+            return (x, y)
+    return ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
 
 
 def pin_slews(session, names):
@@ -274,7 +294,8 @@ def mend_clock_slew(session, block, options):
             xs = [location(i)[0] for i in sinks]
             ys = [location(i)[1] for i in sinks]
             units = block.getDbUnitsPerMicron()
-            point = (((driver[0] + sum(xs) / len(xs)) / 2) / units, ((driver[1] + sum(ys) / len(ys)) / 2) / units)
+            point = free_point(block, driver, (sum(xs) / len(xs), sum(ys) / len(ys)))
+            point = (point[0] / units, point[1] / units)
             added = edits.repeat(net, "clkbuf_8", point, "clock_repeat")
             action = f"repeater at ({point[0]:.0f}, {point[1]:.0f})"
         rows.append({"instance": inst.getName(), "kind": kind, "net": net.getName(), "sinks": len(sinks),
@@ -291,6 +312,23 @@ PAD_CELL = "clkbuf_2"
 PAD_DELAY = 0.18       # ns a clkbuf_2 adds at ss with the next cell's input as its load
 PAD_LEAST = 0.12       # ns below which a branch is left as it is
 SHIFT_PERCENTILE = 0.9
+PORT_SHIFT = 0.15      # ns a port register may stand beyond the target before it moves
+
+
+def gate_of(block, parent, cell):
+    # The nearest clock gate at or above a tree cell, or the clock's port
+    while cell in parent:
+        if re.match(r"^(sdlclkp|dlclkp)_", short(block.findInst(cell).getMaster())):
+            return cell
+        cell = parent[cell][0]
+    return cell
+
+
+def pin_iterm(block, name):
+    inst, pin = name.rsplit("/", 1)
+    return block.findInst(inst).findITerm(pin)
+
+
 
 
 def clock_tree(block):
@@ -313,6 +351,57 @@ def clock_tree(block):
                 elif inst.getMaster().getName().find("diode") < 0:
                     sinks[f"{inst.getName()}/{iterm.getMTerm().getName()}"] = above
     return parent, sinks
+
+
+# Ports that set no budget: the clocks, the resets (timed by a maximum delay) and the test controls,
+# which case analysis holds in both modes
+UNBUDGETED = {"clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"}
+CLOCK_PIN = {"CLK", "GATE", "GATE_N", "clk0", "clk1"}
+
+
+def port_registers(block):
+    # Clock pins of the registers that capture an input port or launch an output port through
+    # logic alone: the registers whose clock arrival the port budgets compare with the mean
+    found = set()
+
+    def clock_pin(inst):
+        return next((i for i in inst.getITerms() if i.getMTerm().getName() in CLOCK_PIN), None)
+
+    seen = set()
+    pending = [b.getNet() for b in block.getBTerms()
+               if b.getIoType() == "INPUT" and b.getName() not in UNBUDGETED and b.getNet() is not None]
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = clock_pin(inst)
+            if pin is not None:
+                found.add(f"{inst.getName()}/{pin.getMTerm().getName()}")
+            else:
+                pending.extend(o.getNet() for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None)
+    seen = set()
+    pending = [b.getNet() for b in block.getBTerms()
+               if b.getIoType() == "OUTPUT" and b.getName() not in UNBUDGETED and b.getNet() is not None]
+    while pending:
+        net = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = clock_pin(inst)
+            if pin is not None:
+                found.add(f"{inst.getName()}/{pin.getMTerm().getName()}")
+            else:
+                pending.extend(i.getNet() for i in inst.getITerms() if i.isInputSignal() and i.getNet() is not None)
+    return found
 
 
 def sink_arrivals(session, names):
@@ -353,12 +442,31 @@ def balance_branches(session, block, frozen, options):
         return above
 
     shift = {name: after[name] - before[name] for name in common}
+    ports = port_registers(block)
     edits = Edits(options.prefix)
     rows = []
     for clock in ("clk", "pclk"):
         names = sorted(n for n in common if root_of(n) == clock)
         values = sorted(shift[n] for n in names)
         target = values[int(SHIFT_PERCENTILE * (len(values) - 1))]
+        at_ports = [shift[n] for n in names if n in ports]
+
+        # A port register far beyond the target would stand later against the mean arrival, from
+        # which its budget counts, than on the frozen tree. Its clock pin moves up one level, to the
+        # net that feeds its leaf buffer, which stands next to it. A leaf that is a clock gate keeps
+        # its registers, so that each register keeps its enable.
+        moved = set()
+        for name in sorted(n for n in names if n in ports and shift[n] > target + PORT_SHIFT):
+            leaf = sinks[name]
+            if leaf not in parent or gate_of(block, parent, leaf) == leaf:
+                continue
+            net = parent[leaf][1].getNet()
+            edits.move(pin_iterm(block, name), net)
+            moved.add(name)
+            rows.append({"clock": clock, "cell": name, "sinks": 1, "shift_ns": f"{shift[name]:.3f}",
+                         "target_ns": f"{target:.3f}", "pad_ns": "", "buffers": 0,
+                         "added": f"moved from {leaf} to {net.getName()}"})
+        names = [n for n in names if n not in moved]
         below = collections.defaultdict(list)
         for name in names:
             above = sinks[name]
@@ -381,8 +489,9 @@ def balance_branches(session, block, frozen, options):
                              "shift_ns": f"{max(below[cell]):.3f}", "target_ns": f"{target:.3f}",
                              "pad_ns": f"{count * PAD_DELAY:.2f}", "buffers": count, "added": added})
             pending.extend((child, padded) for child in children[cell])
-        print(f"{clock}: {len(names)} sinks, shift {values[0]:.3f} to {values[-1]:.3f} ns, "
-              f"median {values[len(values) // 2]:.3f}, target {target:.3f}")
+        print(f"{clock}: {len(values)} sinks, {len(at_ports)} of them at port registers, shift {values[0]:.3f} "
+              f"to {values[-1]:.3f} ns, median {values[len(values) // 2]:.3f}, at port registers up to "
+              f"{max(at_ports, default=0):.3f}, target {target:.3f}, {len(moved)} port registers moved")
     return edits, rows
 
 

@@ -1,5 +1,5 @@
 source flow/read_design.tcl
-read_db $::env(KIT_ECO_DIR)/1_balance.odb
+read_db $::env(KIT_ECO_DIR)/1_clock3.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
@@ -24,6 +24,11 @@ proc extract_scaled {name} {
   write_spef $folder/${name}_min.spef
   read_spef -corner slow $folder/${name}_max.spef
   read_spef -corner fast $folder/${name}_min.spef
+
+  # The port budgets count from the mean clock arrival, which the constraints take when they are
+  # read, so they are read again on the extracted tree.
+  read_sdc $::env(SDC_FLOW)
+  set_propagated_clock [all_clocks]
 }
 
 proc cell_states {} {

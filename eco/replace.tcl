@@ -143,6 +143,21 @@ proc eco_pad {pin cell count name} {
   $inst setDoNotTouch $kept
 }
 
+proc eco_move {pin net_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  set net [$block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL"} {
+    error "no pin $pin or net $net_name"
+  }
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 proc eco_remove {name} {
   set block [ord::get_db_block]
   set inst [$block findInst $name]
