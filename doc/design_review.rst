@@ -157,7 +157,9 @@ are runs of the top-level testbench (``+test=NAME``) or records under ``runs/``.
      - serious
      - Each clkbuf_16 with more than four loads becomes two clkbuf_8 with its sinks split by place.
        One on a trunk is swapped, and a clkbuf_8 repeater is added where the wire then needs one.
-       Hold is repaired after the tree work.
+       Branches that the weaker buffers left early are padded back to the tree's common shift, so
+       that the arrivals keep their frozen order against the mean. Hold is repaired after the tree
+       work.
      - The ECO's sign-off clocks check; ``kit-eco-clock-tree-report`` against the frozen
        ``clock-tree-report`` (runs/kit_eco.rst)
    * - DR-22

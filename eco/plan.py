@@ -223,17 +223,28 @@ FEW_LOADS = 4
 
 
 def free_point(block, start, end):
-    # The point nearest the middle of the wire that lies clear of every macro, so that the
-    # legalizer does not carry the repeater back to one end
-    margin = 5 * block.getDbUnitsPerMicron()
-    boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    # The point nearest the middle of the wire that lies on a row clear of the macros, so that the
+    # legalizer does not carry the repeater back to one end. Where a macro covers the whole wire,
+    # the repeater stands beside it, level with the middle.
+    units = block.getDbUnitsPerMicron()
+    rows = [row.getBBox() for row in block.getRows()]
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+
+    def legal(x, y):
+        return (any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in rows)
+                and not any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in macros))
+
     for step in sorted(range(5, 100, 5), key=lambda s: (abs(s - 50), s)):
         x = start[0] + (end[0] - start[0]) * step / 100
         y = start[1] + (end[1] - start[1]) * step / 100
-        if not any(b.xMin() - margin <= x <= b.xMax() + margin and b.yMin() - margin <= y <= b.yMax() + margin
-                   for b in boxes):
+        if legal(x, y):
             return (x, y)
-    return ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+    middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+    for offset in range(5, 1000, 5):
+        for dx, dy in ((offset, 0), (-offset, 0), (0, offset), (0, -offset)):
+            if legal(middle[0] + dx * units, middle[1] + dy * units):
+                return (middle[0] + dx * units, middle[1] + dy * units)
+    raise ToolError(f"no legal place for a repeater near {middle[0] / units:.0f}, {middle[1] / units:.0f}")
 
 
 def pin_slews(session, names):
