@@ -223,9 +223,9 @@ FEW_LOADS = 4
 
 
 def free_point(block, start, end):
-    # The point nearest the middle of the wire that lies on a row clear of the macros, so that the
-    # legalizer does not carry the repeater back to one end. Where a macro covers the whole wire,
-    # the repeater stands beside it, level with the middle.
+    # The point nearest the middle of the wire, within its middle half, that lies on a row clear of
+    # the macros, so that the legalizer does not carry the repeater back to one end. Where a macro
+    # covers the middle of the wire, the repeater stands beside it, level with the middle.
     units = block.getDbUnitsPerMicron()
     rows = [row.getBBox() for row in block.getRows()]
     macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -234,16 +234,21 @@ def free_point(block, start, end):
         return (any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in rows)
                 and not any(b.xMin() <= x <= b.xMax() and b.yMin() <= y <= b.yMax() for b in macros))
 
-    for step in sorted(range(5, 100, 5), key=lambda s: (abs(s - 50), s)):
+    for step in sorted(range(25, 80, 5), key=lambda s: (abs(s - 50), s)):
         x = start[0] + (end[0] - start[0]) * step / 100
         y = start[1] + (end[1] - start[1]) * step / 100
         if legal(x, y):
             return (x, y)
+
+    # The route goes round the macro, so the repeater looks across the wire, not along it.
     middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+    across = (0, 1) if abs(end[0] - start[0]) >= abs(end[1] - start[1]) else (1, 0)
     for offset in range(5, 1000, 5):
-        for dx, dy in ((offset, 0), (-offset, 0), (0, offset), (0, -offset)):
-            if legal(middle[0] + dx * units, middle[1] + dy * units):
-                return (middle[0] + dx * units, middle[1] + dy * units)
+        for sign in (1, -1):
+            x = middle[0] + sign * offset * units * across[0]
+            y = middle[1] + sign * offset * units * across[1]
+            if legal(x, y):
+                return (x, y)
     raise ToolError(f"no legal place for a repeater near {middle[0] / units:.0f}, {middle[1] / units:.0f}")
 
 
