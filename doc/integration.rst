@@ -41,21 +41,40 @@ against the pin's arrival plus the block's mean insertion, and keeps the skew it
 boundary within the 0.3 ns of setup uncertainty that the budgets already hold.
 
 Insertion of the frozen layout in ns from the pin's edge, over the register clock pins, at each
-corner with the kit's extraction rules (``make clock-tree-paths``, commit 9b0de4d). Mode ``shift``
-gives the same figures, because the modes differ only in constants. Port registers are those that
-capture an input or launch an output through logic alone (463 on ``clk``, 79 on ``pclk``).
+corner with the kit's extraction rules (``make clock-tree-paths`` on the frozen layout, scripts of
+commit f8ba49c). Mode ``shift`` gives the same figures, because the modes differ only in constants.
+Port registers are those that capture an input or launch an output through logic alone (463 on
+``clk``, 79 on ``pclk``). The model columns are the clock tree paths of the timing models that
+``make handoff`` writes (zero input transition, no derate).
 
-=====  ======  =====  =====  =====  ============  ==============  ==========
-Clock  Corner  Min    Mean   Max    Skew, all     Skew, port      Pin (fF)
-                                    registers     registers
-=====  ======  =====  =====  =====  ============  ==============  ==========
-clk    ss      5.125  5.744  6.257  0.593         0.345           9.98
-clk    tt      2.840  3.169  3.455  0.317         0.180           9.76
-clk    ff      1.884  2.097  2.279  0.196         0.108           9.66
-pclk   ss      1.264  1.393  1.466  0.069         0.008           27.39
-pclk   tt      0.702  0.775  0.816  0.040         0.004           25.52
-pclk   ff      0.469  0.519  0.547  0.029         0.003           24.10
-=====  ======  =====  =====  =====  ============  ==============  ==========
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
+                                    registers   registers             max
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+clk    ss      5.125  5.744  6.257  0.593       0.345       9.98      4.934, 5.389
+clk    tt      2.840  3.169  3.455  0.317       0.180       9.76      2.749, 2.965
+clk    ff      1.884  2.097  2.279  0.196       0.108       9.66      1.858, 1.999
+pclk   ss      1.264  1.393  1.466  0.069       0.008       27.39     1.204, 1.258
+pclk   tt      0.702  0.775  0.816  0.040       0.004       25.52     0.673, 0.704
+pclk   ff      0.469  0.519  0.547  0.029       0.003       24.10     0.454, 0.476
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+
+The ECO layout's trees, from ``make kit-eco-clock-tree-paths`` with the scaled rules (commit
+042569f). The kit's weaker clock buffers and the padding that keeps the branches in their frozen
+order put about 2.2 ns more on the ``clk`` insertion. The chip's tree must balance against these
+figures when it integrates the ECO layout.
+
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
+                                    registers   registers             max
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+clk    ss      7.073  7.899  8.957  1.139       0.427       6.43      7.090, 8.175
+clk    tt      3.853  4.257  4.874  0.616       0.255       6.20      3.806, 4.379
+clk    ff      2.518  2.762  3.153  0.370       0.164       6.05      2.492, 2.839
+pclk   ss      1.441  1.634  1.765  0.172       0.088       25.04     1.361, 1.527
+pclk   tt      0.778  0.886  0.957  0.096       0.046       23.05     0.731, 0.822
+pclk   ff      0.508  0.582  0.627  0.065       0.029       21.49     0.477, 0.539
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
 
 The timing models (``bormio_cmp_CORNER.lib``) carry the trees as clock tree paths. Their figures are
 in the run record of the clock tree (runs/clock_tree.rst). The insertion comes from the distance
@@ -94,7 +113,13 @@ Physical view
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the routed block under ``build/handoff/``:
+The block exists as two layouts. The frozen block is the signed-off layout of the original kit. The
+ECO layout takes the foundry's late kit update (no dlygate, dlymetal or drive-16 cell, and 12% more
+wire capacitance on met1 to met3 and 8% on met4 and met5) by ECO on the frozen block, with the same
+ports, pins, pin order, outline and logic. The ECO layout is the one to integrate, and its views are
+extracted with the scaled rules. ``make handoff`` collects the frozen block's views under
+``build/handoff/`` and ``make kit-eco-handoff`` the ECO layout's under ``build/handoff_kit_eco/``,
+with the same names:
 
 ========================  ==================================================================
 File                      Content

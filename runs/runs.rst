@@ -26,6 +26,10 @@ sign-off, whole         95d1792  routed ECO  +0.264      n/a       +0.144     n/
 sign-off, whole         9169f24  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
 frozen, scaled rules    f8ba49c  final       +0.139      n/a       +0.146     n/a       n/a       n/a
 kit ECO, flow           f8ba49c  kit ECO     +0.007      0         +0.037     0         0         4.847
+sign-off, kit ECO       f8ba49c  kit ECO     +0.082      n/a       -0.046     n/a       n/a       n/a
+kit ECO, flow           40d3539  kit ECO     +0.004      0         +0.100     0         0         4.848
+sign-off, kit ECO       40d3539  kit ECO     -0.082      n/a       met        n/a       n/a       n/a
+kit ECO, flow           042569f  kit ECO     +0.100      0         +0.100     0         0         4.848
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
