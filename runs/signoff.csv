@@ -17,3 +17,21 @@ bormio_cmp,setup_slack_ns,0.263746
 bormio_cmp,synth_cells,92934
 bormio_cmp,timed_endpoints,120928
 bormio_cmp,wire_length_um,6.63524e+06
+bormio_cmp_eco,bench_cycles,26238
+bormio_cmp_eco,bench_display_latency_cycles,12
+bormio_cmp_eco,bench_display_pixels_per_cycle,1
+bormio_cmp_eco,bench_reencode_cycles_per_block,3
+bormio_cmp_eco,cell_area_um2,1.56425e+06
+bormio_cmp_eco,core_area_um2,6.65002e+06
+bormio_cmp_eco,die_area_um2,6.75713e+06
+bormio_cmp_eco,die_aspect,1.5
+bormio_cmp_eco,excepted_endpoints,1496
+bormio_cmp_eco,exceptions,13
+bormio_cmp_eco,hold_slack_ns,0.096063
+bormio_cmp_eco,max_delays_ns,30
+bormio_cmp_eco,period_ns,10
+bormio_cmp_eco,power_mw,186.119
+bormio_cmp_eco,setup_slack_ns,0.14867
+bormio_cmp_eco,synth_cells,92934
+bormio_cmp_eco,timed_endpoints,120928
+bormio_cmp_eco,wire_length_um,6.67094e+06
