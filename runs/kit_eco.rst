@@ -261,8 +261,6 @@ What failed or went unchecked
   that the next one mended.
 - The census of the ECO layout ran only its slow scene, for the SRAM read paths.
 - The ECO layout was built with its folder set on the command line and then moved into
-  ``build/kit_eco``, so its stage stamps name the other folder, and the next ``make kit-eco``
-  redoes every stage. That rebuild was not run in this session, so the claim that it gives the same
-  DEF digest rests on the runs of the same scripts, which repeated exactly at 8 threads.
-- ``signoff run --release`` on the ECO configuration was not run, because the record run it compares
-  against ended too late in the session.
+  ``build/kit_eco``. ``make kit-eco`` on commit c0cded5 redid every ECO stage in 18 min and gave
+  the same final DEF (sha256 4d24797d...), and ``signoff run --release`` on the ECO configuration
+  then ended with SIGNOFF PASS, 31 checks (release_1_0.rst).

@@ -30,6 +30,10 @@ sign-off, kit ECO       f8ba49c  kit ECO     +0.082      n/a       -0.046     n/
 kit ECO, flow           40d3539  kit ECO     +0.004      0         +0.100     0         0         4.848
 sign-off, kit ECO       40d3539  kit ECO     -0.082      n/a       met        n/a       n/a       n/a
 kit ECO, flow           042569f  kit ECO     +0.100      0         +0.100     0         0         4.848
+sign-off, kit ECO       042569f  kit ECO     +0.149      n/a       +0.096     n/a       0         4.791
+kit ECO, rebuilt        c0cded5  kit ECO     +0.100      0         +0.100     0         0         4.848
+release, frozen         c0cded5  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+release, kit ECO        c0cded5  kit ECO     +0.149      n/a       +0.096     n/a       0         4.791
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
@@ -67,6 +71,7 @@ Records
 - The whole sign-off run on commit 9169f24, which signed off the frozen block: signoff_9169f24.rst.
 - The ECO census of the frozen layout: frozen_margins.rst.
 - The late kit update taken by ECO, its set-up, rounds and sign-off: kit_eco.rst.
+- Release 1.0, both configurations with the release bars on commit c0cded5: release_1_0.rst.
 
 Trial placement
 ---------------
