@@ -156,6 +156,11 @@ frozen layout the ECO added 2,609 cells (17,348 um2: the hold buffers, 516 clock
 removed the 378 delay cells and resized 1,754. Standard-cell area grew from 1,560,170 to
 1,564,250 um2 (+0.26%).
 
+The frozen layout also holds 82 clkdlybuf4s cells from its own hold repair (63 clkdlybuf4s50_1, 15
+clkdlybuf4s25_2 and 4 clkdlybuf4s25_1). They are not banned, so they stay. The ECO adds none,
+because the family is on its dont-use list, and the repair's sizing turned one of them (the input
+buffer ``input48517``) into a clkbuf_1, which leaves 81 in the ECO netlist.
+
 Spread and overflow
 -------------------
 
