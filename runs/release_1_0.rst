@@ -19,8 +19,9 @@ scripts on the rebuilt layout::
     Result: PASS
     ... worst wire 3.57 fF (limit 22), worst total 5.25 fF, 5.25 fF with the 0% margin (limit 27.56): PASS
     XPROP PASS
-    Verdict: EQUIVALENT (exit 0)
     FAIL 1338 banned instances        (the negative case, on the frozen netlist)
+
+Routed equivalence of the ECO netlist with the RTL also passed (equivalent).
 
 On the frozen layout (DEF sha256 f148db07..., the one signed off at commit 9169f24) the same make
 targets as in ``make signoff`` ran on c0cded5 and passed: check-floorplan, scan-flush,
