@@ -21,6 +21,10 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 }
+# A build on the updated kit names its banned cells here.
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
 
 # REGISTERS
 # Registers pair by name and polarity with the RTL, so the sign-off RTL check and eqcheck can follow them.
