@@ -15,6 +15,10 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
+# A build on the updated kit estimates its wires with the kit's scaled layer values.
+if {[info exists ::env(SYNTH_WIRE_RC)] && $::env(SYNTH_WIRE_RC) ne ""} {
+  flow_source $::env(SYNTH_WIRE_RC)
+}
 
 # Probe and low-power cells are for other purposes, and scan flops are put in after the floorplan.
 set_dont_use {
