@@ -10,6 +10,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
 include eco/kit_setup.mk eco/kit_eco.mk
+include native/native.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
@@ -345,15 +346,18 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off: the command on both configurations, the frozen block and the kit-update
-# ECO, then the project's own scripts on both layouts. Every step runs, and the target fails if any
-# of them failed. SIGNOFF_LAYOUTS can narrow it to one layout.
+# The whole sign-off: the command on the three configurations, the frozen block, the kit-update
+# ECO and the native build of the updated kit, then the project's own scripts on each layout. Every
+# step runs, and the target fails if any of them failed. SIGNOFF_LAYOUTS can narrow it to some layouts.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
 SIGNOFF_ECO_CONFIG = signoff/bormio_cmp_eco.toml
 SIGNOFF_ECO_SCRIPTS = kit-rcx-check kit-rcx-check-negative kit-eco-banned-negative kit-eco-checks
-SIGNOFF_LAYOUTS ?= frozen eco
+SIGNOFF_NATIVE_CONFIG = signoff/bormio_cmp_native.toml
+SIGNOFF_NATIVE_SCRIPTS = native-banned-negative native-handoff native-checks
+SIGNOFF_LAYOUTS ?= frozen eco native
 
-signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds)
+signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds) \
+         $(if $(filter native,$(SIGNOFF_LAYOUTS)),$(NATIVE_DIR)/6_final.gds)
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
 	if [ -n "$(filter frozen,$(SIGNOFF_LAYOUTS))" ]; then \
@@ -363,6 +367,10 @@ signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO
 	if [ -n "$(filter eco,$(SIGNOFF_LAYOUTS))" ]; then \
 	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/eco || status=1; \
 	  for step in $(SIGNOFF_ECO_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
+	if [ -n "$(filter native,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_NATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/native || status=1; \
+	  for step in $(SIGNOFF_NATIVE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	fi; \
 	exit $$status
 

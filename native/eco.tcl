@@ -1,0 +1,149 @@
+source flow/eco.tcl
+
+# TOUCH-UP
+# Repair leaves clock nets alone, so a leaf-tree cell whose routed load spreads wide can stay over
+# the 0.5 ns slew limit. Such a cell gets a copy that takes the half of its loads furthest from it,
+# and the rounds of the routed ECO run again on the new arrivals. They repair hold with a margin
+# just under zero, so a few ends may still miss by a picosecond at the end, and each of these gets
+# one buf_1 in front of its pin.
+proc route_touched {touched} {
+  set block [ord::get_db_block]
+  set reports $::env(FLOW_DIR)/reports
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  clear_keepouts
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [lsort -unique $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/5_eco_touch_congestion.rpt
+  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+
+proc read_extraction {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES_MAX)
+  write_spef $::env(FLOW_DIR)/5_eco_max.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES_MIN)
+  write_spef $::env(FLOW_DIR)/5_eco_min.spef
+  read_spef -corner slow $::env(FLOW_DIR)/5_eco_max.spef
+  read_spef -corner fast $::env(FLOW_DIR)/5_eco_min.spef
+}
+
+set block [ord::get_db_block]
+set touched {}
+set copies 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set pin_slew [get_property [get_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] slew_max_rise]
+      if {[string is double -strict $pin_slew]} {
+        set slew [expr {max($slew, $pin_slew)}]
+      }
+    }
+  }
+  if {$slew <= $::env(NATIVE_CLOCK_SLEW_LIMIT)} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$net getName]_copy]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  set x 0
+  set y 0
+  foreach load $half {
+    [lindex $load 2] connect $copy_net
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  $copy setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+  lappend touched $net $copy_net [[$inst findITerm A] getNet]
+  incr copies
+}
+puts "eco: $copies leaf-tree cells over the clock slew limit copied"
+if {$copies > 0} {
+  remove_fillers
+  global_connect
+  route_touched $touched
+  for {set round 4} {$round <= 3 + $::env(ECO_ROUNDS)} {incr round} {
+    if {![eco_round $round]} {
+      break
+    }
+  }
+}
+
+read_extraction
+set ends {}
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+  lappend ends [get_property $path endpoint]
+}
+puts "eco: [llength $ends] ends under zero hold slack before the touch-up"
+if {[llength $ends] > 0} {
+  remove_fillers
+  set touched {}
+  set index 0
+  foreach pin $ends {
+    set buffer [insert_buffer -buffer_cell $::env(NATIVE_HOLD_BUFFER) -load_pins $pin -buffer_name hold_touch$index -net_name hold_touch_net$index]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched $net
+      }
+    }
+    incr index
+  }
+  route_touched $touched
+}
+
+check_antennas -report_file $reports/5_eco_antennas.rpt
+check_placement -verbose
+write_db $::env(FLOW_DIR)/5_eco.odb
+
+# TIMING
+read_extraction
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 > $reports/5_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/5_eco_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_eco_electrical.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area

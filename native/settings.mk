@@ -1,0 +1,27 @@
+# UPDATED KIT FROM SYNTHESIS ON
+# The kit set-up of the ECO gives the banned cells, the clkdlybuf4s family and the scaled rules.
+# o21ai_0 is barred as well, because o21ai_1 has the same area and twice its drive.
+export NATIVE_DIR = $(BUILD_DIR)/native
+NATIVE_EXTRA_DONT_USE = sky130_fd_sc_hd__o21ai_0
+
+# REPAIR MARGINS
+# The scaled rules already carry the kit's added capacitance, so slew and capacitance keep only
+# 5% in hand at placement and after the tree, as in the ECO. Global routes read slew low on long
+# nets, so their repair keeps a wider margin. Hold is repaired to the constraints' own margin. A
+# margin just under zero keeps the repair from padding every end that meets hold narrowly, which
+# took 2,000 buffers in the routed ECO. Hold then ends at zero or above on the extracted layout.
+NATIVE_SLEW_MARGIN = 5
+NATIVE_CAP_MARGIN = 5
+NATIVE_ROUTE_SLEW_MARGIN = 15
+NATIVE_ROUTE_CAP_MARGIN = 10
+NATIVE_HOLD_SLACK_MARGIN = -0.001
+NATIVE_ROUTE_HOLD_MARGIN = -0.001
+NATIVE_ECO_SLEW_MARGIN = 5
+NATIVE_ECO_CAP_MARGIN = 5
+NATIVE_ECO_HOLD_MARGIN = -0.001
+NATIVE_ECO_SETUP_MARGIN = 0.1
+NATIVE_ECO_ROUNDS = 3
+NATIVE_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
+export NATIVE_HOLD_BUFFER
+NATIVE_CLOCK_SLEW_LIMIT = 0.49
+export NATIVE_CLOCK_SLEW_LIMIT
