@@ -3,7 +3,7 @@
 set -u
 steps=(tool-check model-test signoff-function gds check-floorplan check-floorplan-negative check-flow check-flow-negative signoff-early
        equivalence-routed xprop xprop-bug scan-flush scan-flush-bug dout-load dout-load-negative
-       kit-setup kit-eco-banned-negative)
+       kit-setup kit-eco-banned-negative native-place native-check-floorplan-placed)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
