@@ -83,7 +83,7 @@ native-margins: $(NATIVE_FINAL).gds
 
 # HAND-OFF VIEWS
 # The pin list must equal release 1.0's byte for byte.
-native-handoff: $(NATIVE_HANDOFF_DIR)/bormio_cmp.lef $(HANDOFF_DIR)/bormio_cmp.lef
+native-handoff: $(NATIVE_HANDOFF_DIR)/bormio_cmp.lef $(BUILD_DIR)/handoff/bormio_cmp.lef
 	cmp $(NATIVE_HANDOFF_DIR)/bormio_cmp_pins.csv $(HANDOFF_DIR)/bormio_cmp_pins.csv
 
 $(NATIVE_HANDOFF_DIR)/bormio_cmp.lef: $(NATIVE_FINAL).gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)

@@ -432,9 +432,12 @@ foreach gate $gates {
 }
 
 # LAYERS AND PROTECTION
-# Trunk, H-tree and taps route on met4 and met5, and repair leaves these cells as they are.
+# The trunk routes on met4 and met5, and repair leaves the tree's cells as they are. The runs to
+# the taps keep the clock layers of the other clock nets: held to met4 and met5 between the grid's
+# straps, they read up to a third more capacitance in sign-off's extraction than in the router's,
+# which put their taps 0.1 ns late against the estimate and failed hold at every corner.
 foreach net $tree_nets {
-  if {$net ni $leaf_nets} {
+  if {[string match clk_trunk* [$net getName]]} {
     set_net_routing -layers met4-met5 [$net getName]
   }
 }

@@ -2,12 +2,13 @@
 # clkbuf_8 on trunk, H-tree and taps, and a repeater where a run of wire reaches the spacing. The
 # estimate gives 0.28 ns of far-end slew at ss on met4 for 600 um, and the routed runs read up to
 # 0.6 ns at 750 um, over the 0.5 ns limit.
-# Leaves take at most 24 sinks, about 80 fF of pins and wire on a clkbuf_8 at tt.
+# Leaves take at most 24 sinks, about 80 fF of pins and wire on a clkbuf_8 at tt, and aim at 0.21 ns
+# at ss: an aim of 0.24 ns read 155 ps at the register pins at tt in sign-off, over its 150 ps.
 export NATIVE_TREE_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export NATIVE_LEAF_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 export NATIVE_REPEATER_SPACING = 600
 export NATIVE_LEAF_SINKS = 24
-export NATIVE_LEAF_SLEW = 0.24
+export NATIVE_LEAF_SLEW = 0.21
 # Regions: the band in twelve, the south row in four, the north row in two, and each macro column
 # in its strips, which lie at least a macro's height apart.
 export NATIVE_BAND_REGIONS = 12

@@ -4,8 +4,8 @@ source flow/eco.tcl
 # Repair leaves clock nets alone, so a leaf-tree cell whose routed load spreads wide can stay over
 # the 0.5 ns slew limit. Such a cell gets a copy that takes the half of its loads furthest from it,
 # and the rounds of the routed ECO run again on the new arrivals. They repair hold with a margin
-# just under zero, so a few ends may still miss by a picosecond at the end, and each of these gets
-# one buf_1 in front of its pin.
+# just under zero, and sign-off read input ports' hold up to 0.05 ns worse than the router, so
+# each end under the touch-up slack gets one buf_1 in front of its pin.
 proc route_touched {touched} {
   set block [ord::get_db_block]
   set reports $::env(FLOW_DIR)/reports
@@ -50,6 +50,7 @@ proc read_extraction {} {
   read_spef -corner fast $::env(FLOW_DIR)/5_eco_min.spef
 }
 
+read_extraction
 set block [ord::get_db_block]
 set touched {}
 set copies 0
@@ -113,10 +114,10 @@ if {$copies > 0} {
 
 read_extraction
 set ends {}
-foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0.0 -group_path_count 10000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $::env(NATIVE_HOLD_TOUCH_SLACK) -group_path_count 10000 -endpoint_path_count 1] {
   lappend ends [get_property $path endpoint]
 }
-puts "eco: [llength $ends] ends under zero hold slack before the touch-up"
+puts "eco: [llength $ends] ends under $::env(NATIVE_HOLD_TOUCH_SLACK) ns of hold slack before the touch-up"
 if {[llength $ends] > 0} {
   remove_fillers
   set touched {}

@@ -9,19 +9,23 @@ NATIVE_EXTRA_DONT_USE = sky130_fd_sc_hd__o21ai_0
 # 5% in hand at placement and after the tree, as in the ECO. Global routes read slew low on long
 # nets, so their repair keeps a wider margin. Hold is repaired to the constraints' own margin. A
 # margin just under zero keeps the repair from padding every end that meets hold narrowly, which
-# took 2,000 buffers in the routed ECO. Hold then ends at zero or above on the extracted layout.
+# took 2,000 buffers in the routed ECO. The routed ECO keeps 10% of the slew limit in hand, since
+# sign-off read a few routed nets up to a tenth slower.
 NATIVE_SLEW_MARGIN = 5
 NATIVE_CAP_MARGIN = 5
 NATIVE_ROUTE_SLEW_MARGIN = 15
 NATIVE_ROUTE_CAP_MARGIN = 10
 NATIVE_HOLD_SLACK_MARGIN = -0.001
 NATIVE_ROUTE_HOLD_MARGIN = -0.001
-NATIVE_ECO_SLEW_MARGIN = 5
+NATIVE_ECO_SLEW_MARGIN = 10
 NATIVE_ECO_CAP_MARGIN = 5
 NATIVE_ECO_HOLD_MARGIN = -0.001
 NATIVE_ECO_SETUP_MARGIN = 0.1
 NATIVE_ECO_ROUNDS = 3
-NATIVE_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
-export NATIVE_HOLD_BUFFER
-NATIVE_CLOCK_SLEW_LIMIT = 0.49
-export NATIVE_CLOCK_SLEW_LIMIT
+
+# ROUTED TOUCH-UP
+# A leaf-tree cell over the clock slew level is copied, and each end under the hold slack gets a
+# buf_1. Sign-off read some routed nets up to a tenth slower than the router's extraction.
+export NATIVE_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
+export NATIVE_CLOCK_SLEW_LIMIT = 0.45
+export NATIVE_HOLD_TOUCH_SLACK = 0.05
