@@ -34,7 +34,18 @@ sign-off, kit ECO       042569f  kit ECO     +0.149      n/a       +0.096     n/
 kit ECO, rebuilt        c0cded5  kit ECO     +0.100      0         +0.100     0         0         4.848
 release, frozen         c0cded5  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
 release, kit ECO        c0cded5  kit ECO     +0.149      n/a       +0.096     n/a       0         4.791
+native, median H-tree   none     clock tree  +0.269      0         +0.068     n/a       n/a       4.847
+native, quadrant runs   none     routed ECO  -0.259      n/a       +0.094     0         0         4.876
+native, GR balance      none     routed ECO  +0.111      0         +0.004     0         0         4.860
+sign-off, slack         none     routed ECO  +0.099      n/a       -0.113     n/a       n/a       n/a
+native, flow            356265d  placement   +0.525      0         n/a        n/a       n/a       4.810
+native, flow            356265d  clock tree  +0.229      0         +0.038     n/a       n/a       4.843
+native, flow            356265d  routed      -0.093      -0.093    +0.004     0         0         n/a
+native, flow            356265d  routed ECO  +0.098      0         +0.050     0         0         4.874
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
+
+Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
+356265d that were not committed. runs/native.rst describes each of them.
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
 placement's setup repair from commit cea2d57 on, with ideal clocks; before it, and at 8b88e62, it
