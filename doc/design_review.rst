@@ -4,9 +4,11 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could show. Their findings
 are kept here under our own identifiers (DR-1 to DR-16 follow the order of the review), together
-with three cases from a second reading of the plan (DR-17 to DR-19) and five faults of the ECO
-plan found once the frozen layout stood (DR-20 to DR-24). Runs named in the last column
-are runs of the top-level testbench (``+test=NAME``) or records under ``runs/``.
+with three cases from a second reading of the plan (DR-17 to DR-19), five faults of the ECO
+plan found once the frozen layout stood (DR-20 to DR-24), and five faults from a reading of the
+release 1.1 plan, which builds the design again on the updated kit (DR-25 to DR-29). Runs named
+in the last column are runs of the top-level testbench (``+test=NAME``) or records under
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +187,52 @@ are runs of the top-level testbench (``+test=NAME``) or records under ``runs/``.
      - The kit-update ECO has ``make kit-eco``, ``build/kit_eco/`` and names of its own, starts
        from the signed-off final database, and ``make signoff`` runs both configurations.
      - ``make`` rebuilding the frozen layout with the same DEF digest; the ECO's [frozen] check
+   * - DR-25
+     - Leaf clusters of 48 registers, the size that the clock-tree record recommends, load a
+       clkbuf_8 with 85 fF of clock pins alone (1.78 fF each), while the tt Liberty gives
+       clkbuf_8 150 ps at about 81 fF. That run read 269 ps of leaf slew at the tree stage, where
+       the frozen tree read 208 ps and later 139 ps at tt once routed.
+     - serious
+     - Leaves sized from the tt slew, with at most about 80 fF of clock pins and scaled wire on a
+       clkbuf_8 (20 to 24 registers), and an aim of 0.24 ns at the register pins at ss.
+     - Sign-off's clocks check on the native layout; ``native-clock-tree-report`` with the leaf
+       loads (runs/native.rst)
+   * - DR-26
+     - The insertion estimate priced a repeater stage at 0.25 ns. 400 um of scaled met4 and the
+       next input load a clkbuf_8 with 68 to 86 fF, which takes 0.39 to 0.44 ns at ss, and the
+       frozen tree's last leaf level alone took 0.43 to 0.45 ns.
+     - medium
+     - Repeater spacing set by the slew at ss (600 um of met4, since routed runs of 750 um read
+       0.6 ns) and every stage delay taken from the ss Liberty with the scaled rules. The aim is at most 6.0 ns latest arrival and
+       0.5 ns skew at ss, with the ECO layout's 8.96 ns and 1.14 ns as the floor.
+     - ``native-clock-tree-paths``, level by level against the estimate in the specification
+       (runs/native.rst)
+   * - DR-27
+     - Bounding standard-cell area at 1,500,000 um2 needed 64,250 um2 back. Only 48,541 um2 of
+       the placement growth sits on short trees of one to three loads, the tree saves at most
+       about 10,000 um2, and upsizing a weak driver costs more than its buffer (a221oi_2 to
+       a221oi_4 adds 11.26 um2, a buf_1 takes 3.75 um2). The classes that synthesis does not touch
+       keep 10% of the scan netlist, so an 8% growth aim fails too.
+     - serious
+     - Release 1.1 does not push area. Its bound is the ECO layout's 1,564,250 um2, and o21ai_0 is
+       barred because o21ai_1 has the same area.
+     - Sign-off's goal on cell area in the native configuration; the placement growth by step and
+       class (runs/native.rst)
+   * - DR-28
+     - Upsizing the 6,308 weak drivers in synthesis adds about 41,000 um2 (3.1%), which takes the
+       floorplan check from 55.9% to about 57.6% against its 57% on the fixed outline.
+     - medium
+     - Synthesis keeps the netlist within the check, about 1.9% of growth. The check runs on the
+       native floorplan as on the frozen one.
+     - ``native-check-floorplan-placed`` on the native build, in CI
+   * - DR-29
+     - The port budgets count from the block's mean clock arrival, which moves from 7.90 ns to
+       about 5 ns at ss, and by about 1.7 and 1.15 ns at tt and ff. With the chip's tree still
+       balanced to the ECO layout, the hub's hold on the drive and AXI outputs loses about 1.15 ns
+       at ff, and the AXI inputs keep about 1.9 ns of their 5.0 ns at ss. [frozen] keeps only
+       geometry, so it cannot show the interfaces unchanged.
+     - serious
+     - Release 1.1 is an interface-timing change. The integration notes and the hand-off Liberty
+       give its insertion at every corner, and the chip's tree is balanced again against them.
+     - The hand-off models' clock paths against the clock-tree report at each corner
+       (``native-clock-tree-paths``); the integration notes' table

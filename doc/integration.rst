@@ -76,6 +76,31 @@ pclk   tt      0.778  0.886  0.957  0.096       0.046       23.05     0.731, 0.8
 pclk   ff      0.508  0.582  0.627  0.065       0.029       21.49     0.477, 0.539
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 
+The native layout of release 1.1, from ``make native-clock-tree-paths`` with the scaled rules
+(commit 356265d). Its tree is built from the floorplan, with every clock gate copied once a region
+and the branches padded to the latest one, which is the south-east end of the south row, 4.6 mm of
+wire from the pin. Its ``clk`` insertion is 0.4 to 0.5 ns earlier than the ECO layout's at ss, and
+its port registers spread wider. It is not signed off (see the README), so the ECO layout stays the
+one to integrate. A chip that integrates the native layout must balance its tree again against
+these figures, because every port budget counts from the mean arrival.
+
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
+                                    registers   registers             max
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+clk    ss      6.585  7.470  8.410  1.132       0.973       8.16      6.609, 7.773
+clk    tt      3.576  4.012  4.492  0.539       0.461       7.66      3.533, 4.113
+clk    ff      2.309  2.609  2.916  0.364       0.322       7.35      2.289, 2.674
+pclk   ss      1.383  1.476  1.571  0.042       0.029       93.09     0.975, 1.017
+pclk   tt      0.741  0.803  0.847  0.028       0.008       85.70     0.523, 0.556
+pclk   ff      0.479  0.525  0.553  0.024       0.009       80.18     0.342, 0.371
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+
+Mode ``shift`` gives the same figures. The ``pclk`` pin of the native layout sees 80 to 93 fF, most
+of it the wire to its root buffer, and its model paths read about 0.4 ns less than the registers'
+arrival at ss. We have not traced that difference, so a chip that integrates the native layout
+should time ``pclk`` flat against the SPEF rather than through the model.
+
 The timing models (``bormio_cmp_CORNER.lib``) carry the trees as clock tree paths. Their figures are
 in the run record of the clock tree (runs/clock_tree.rst). The insertion comes from the distance
 between the north pin and the registers and from the re-encoder's clock gate, which stands in front
@@ -113,13 +138,16 @@ Physical view
 Hand-off views
 --------------
 
-The block exists as two layouts. The frozen block is the signed-off layout of the original kit. The
+The block exists as three layouts. The frozen block is the signed-off layout of the original kit. The
 ECO layout takes the foundry's late kit update (no dlygate, dlymetal or drive-16 cell, and 12% more
 wire capacitance on met1 to met3 and 8% on met4 and met5) by ECO on the frozen block, with the same
-ports, pins, pin order, outline and logic. The ECO layout is the one to integrate, and its views are
+ports, pins, pin order, outline and logic. The native layout of release 1.1 builds the same RTL on
+the updated kit from synthesis on, with the same ports, pins, pin order and outline and a new
+clock insertion. The ECO layout is the one to integrate, and the ECO and native views are
 extracted with the scaled rules. ``make handoff`` collects the frozen block's views under
-``build/handoff/`` and ``make kit-eco-handoff`` the ECO layout's under ``build/handoff_kit_eco/``,
-with the same names:
+``build/handoff/``, ``make kit-eco-handoff`` the ECO layout's under ``build/handoff_kit_eco/`` and
+``make native-handoff`` the native layout's under ``build/handoff_native/``, with the same names.
+The native pin list equals release 1.0's byte for byte, which ``make native-handoff`` checks:
 
 ========================  ==================================================================
 File                      Content

@@ -490,3 +490,156 @@ Tiles start at the die origin, and a tile counts only where at least a quarter o
 The frozen placement averages 66.3%, and its densest tile (the band's north end) reads 70.2%, 3.9
 points above the average (``check-floorplan`` at commit 9169f24). The floorplan check measures
 the spread, and the flow check reads the global routes' overflow.
+
+Release 1.1 on the updated kit
+------------------------------
+
+Release 1.1 builds the same RTL again with the kit update applied from synthesis on, and with a
+clock tree designed from the floorplan. The kit-update ECO of release 1.0 patched a tree and a
+netlist built for the old kit. It reaches the registers 7.07 to 8.96 ns after the pin's edge at
+ss, with 1.14 ns of skew, 2,190 tree cells and 1,831 hold buffers. Release 1.1 aims to take that
+latency, skew and power back, and once it signs off its layout replaces the ECO layout as the one
+to integrate. It is built by ``make native`` into a separate folder and shares no stage output
+with the frozen and ECO builds, which keep their DEF digests.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These stay as in release 1.0:
+
+- the RTL as frozen at commit 8b88e62, the constraint files and both modes
+- the outline, the pins with their shapes and order, and the macro placement and orientation
+- the power grid and the eight scan chains
+
+Sign-off's [frozen] table starts from the frozen final DEF and keeps ports, pins, pin order and
+outline. Logic is not kept, because synthesis runs again.
+
+These change:
+
+- Every banned cell and the clkdlybuf4s family are dont-use in synthesis, scan insertion,
+  placement, the clock tree and every repair, so that no stage's netlist holds a banned instance.
+  o21ai_0 is barred as well, because its next size, o21ai_1, has the same area.
+- Every stage estimates or extracts with the scaled rules. That covers the layer RC and pattern
+  rules of the flow, the min, nom and max rules of sign-off's corners, the project's scripts and
+  the hand-off SPEF.
+- The clock tree is the one described below.
+- The clock insertion at the ports moves, and every port budget counts from it. Release 1.1 is
+  therefore an interface-timing change for the chip, whose tree must be balanced again against
+  the insertion that the integration notes and the hand-off Liberty give at each corner.
+
+Standard-cell area is bounded by the ECO layout's 1,564,250 um2, and power by 185.0 mW on the
+bench workload at tt. We do not push area below that. Upsizing the weak drivers costs more than
+the buffers that placement puts behind them, and the netlist must stay within the floorplan check's
+57% on the fixed outline.
+
+Clock tree
+~~~~~~~~~~
+
+The tree above the leaves is built by script from the floorplan and the placed registers, and the
+clock-tree builder makes only the leaf trees.
+
+- Regions. The placed clock pins are sorted into the logic band west of the macros, the free rows
+  south and north of the macro stack, and the two macro columns with their channels. The band is
+  cut by count into twelve regions along its length, the south row into four and the north row
+  into two, each time at the median along the longer side. A macro column is cut wherever two
+  clock pins in order of height lie more than 100 um apart, so that each capture strip with the
+  macro pins beside it forms a region. The native placement gives 32 regions: twelve in the band,
+  four and two in the south and north rows, and seven in each column.
+- Trunk. The root clkbuf_8 stands at the ``clk`` pin on the north edge, at (416, 3,183) um. The
+  trunk of clkbuf_8 runs on met4 and met5 to the centroid of every register, about (458, 1,430) um.
+- Distribution. At the centroid one clkbuf_8 serves each quadrant of regions, and from it one
+  buffered run goes to each tap of the quadrant, so that every tap is reached along a monotone
+  path. A run starts with its own clkbuf_8 at the centroid and has a clkbuf_8 repeater wherever
+  600 um of wire have passed since the last cell. Runs keep the clock layers of the other clock
+  nets (met3 up): held to met4 and met5 between the grid's straps, they read a third more
+  capacitance in sign-off's extraction than in the router's.
+- Taps. A clkbuf_8 at each region's centroid drives one clkbuf_4 for the region's free registers
+  and a copy of every clock gate that has registers in the region. A copy stands at the centroid
+  of its registers, or 50 um from the tap toward it where that is nearer, so the tap's own net stays
+  short. The copies share their gate's enable and test enable, and sign-off's equivalence takes
+  them as cloned gates. The re-encoder's gate gets one copy in each of the 16 regions that hold its
+  registers, and every other gate one copy per region too, since even the smaller ones spread their
+  registers over several regions: 53 copies of the twelve gates in all.
+- Leaves. Below each copy and each free buffer the clock-tree builder makes the leaf tree, with
+  clkbuf_4 and clkbuf_8, clusters of at most 24 sinks, an aim of 0.24 ns at the register pins at ss,
+  a skew bound of 0.15 ns and a buffer at least every 500 um.
+- Balance. The branches below the taps end at different times, because the taps lie at different
+  distances and the leaf trees differ in depth. Each branch is timed at ss, and each one that ends
+  early gets a chain of clkbuf_4 in front of its first cell, one for each 0.2 ns by which it is
+  early, so that all end near the latest. This is done on the placement's estimate after the leaf
+  trees, and again on the global routes before their repair.
+
+A leaf clkbuf_8 takes at most about 80 fF of clock pins and scaled wire. At 80 fF the tt Liberty
+gives it 148 ps of output slew, under the 150 ps aim, and the ss Liberty 0.232 ns.
+
+We first cut the registers into eight regions at their medians and fed them by a three-level
+H-tree, as the architecture planned. Median cuts over a die whose registers sit in a narrow band,
+a south row and sparse capture strips gave regions up to 1.9 mm across, whose leaf trees took 4 to
+6 ns, and branch points at count-weighted centroids sent the clock out and back. The regions above
+follow the floorplan instead, and the distribution reaches each tap along the shortest way.
+
+Repeater spacing
+~~~~~~~~~~~~~~~~
+
+Repeater spacing on the trunk and the H-tree is set by the slew at ss. A clkbuf_8 driving met4
+into the next clkbuf_8, in steady state:
+
+==========  =================  ===================
+met4 (um)   Stage delay (ns)   Far-end slew (ns)
+==========  =================  ===================
+400         0.391              0.198
+600         0.486              0.278
+750         0.557              0.338
+900         0.627              0.395
+==========  =================  ===================
+
+The first native layout placed repeaters 750 um apart, the longest wire whose far-end slew stays
+under 0.35 ns at ss on this estimate. Routed, those runs read up to 0.61 ns at ss, over the SDC's
+0.5 ns, because the router takes the runs' ends down to the cells' pins and the antenna repair
+loads them. Repeaters now stand at most 600 um apart, 0.278 ns on the estimate.
+
+Insertion estimate
+~~~~~~~~~~~~~~~~~~
+
+The latest branch is the one to the re-encoder registers at the south-east end of the south row
+(region south_3, tap at about (1,952, 124) um). Its way from the pin is 1,795 um of trunk and a run
+of 2,800 um from the centroid, 4.6 mm in all, the longest of the die: every tree on this floorplan
+pays it. The figures come from the ss Liberty (ss_100C_1v60) with the scaled met4 values (0.157
+ohm and 0.160 fF a micron), timed in OpenSTA with each wire as ten RC segments.
+
+===============  ==============================  =========  ============
+Level            Cells and load                  Stage      Arrival
+                                                 (ns)       (ns)
+===============  ==============================  =========  ============
+Root             port and clkbuf_8, 598 um       0.413      0.413
+Trunk            2 clkbuf_8, 598 um each         0.972      1.385
+Quadrant         clkbuf_8 into the run buffers   0.300      1.685
+Run              5 clkbuf_8, 560 um each         2.350      4.035
+Tap              clkbuf_8 into the gate copy     0.300      4.335
+Gate copy        sdlclkp_4, 60 fF                0.491      4.826
+Leaf levels      3 clkbuf_8, 80 fF each          1.311      6.137
+Late derate      5% on every cell and wire       0.307      6.444
+===============  ==============================  =========  ============
+
+The aim of at most 6.0 ns of clk insertion at ss (latest late arrival) is therefore out of reach by
+about 0.4 ns for this branch on the estimate alone, and every other branch is balanced to it. The
+placement's estimate of the built tree gave 6.44 ns for the same branch. At tt the stages take about
+0.56 times as long.
+
+A gate copy at 60 fF takes 0.499 ns from CLK to GCLK at ss (0.10 ns at CLK), with 0.303 ns of
+output slew. A clkbuf_4 at the same load takes 0.415 ns, which is why the free registers of a
+region start behind a clkbuf_4.
+
+==============================  ============  ==========  =======================
+Figure, at the scaled rules     Aim           ECO layout  Native layout (356265d)
+==============================  ============  ==========  =======================
+clk insertion at ss, latest     6.0 ns        8.96 ns     8.41 ns
+Skew over all registers at ss   0.5 ns        1.14 ns     1.13 ns
+Skew over port registers at ss  0.35 ns       0.43 ns     0.97 ns
+Clock-pin slew at tt            under 150 ps  143.8 ps    147.4 ps
+==============================  ============  ==========  =======================
+
+Insertion and skew are the project's own figures, from its clock-tree report, and the ECO
+layout's insertion and skew are the floor that the native layout must beat. The native layout
+misses the aims, and its run record gives the causes and the three attempts. The slew aim at the
+register pins at ss is 0.21 ns, since 0.24 ns read 155 ps at tt in sign-off.
