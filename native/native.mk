@@ -104,3 +104,10 @@ $(NATIVE_DIR)/6_final.gds: $(NATIVE_DIR)/6_final.odb flow/gds.py
 	GDS_DEF=$(NATIVE_DIR)/6_final.def GDS_OUT=$@ python3 flow/gds.py > $(NATIVE_DIR)/6_final_gds.log 2>&1
 
 include native/checks.mk
+
+# PICTURE
+# The native layout at 5 um a pixel, with met2 and met3 shown, as for the README's picture.
+runs/bormio_cmp_native_layout.png: $(NATIVE_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(NATIVE_DIR)/6_final.def PICTURE_PNG=$(NATIVE_DIR)/6_final.png \
+	  PICTURE_RESOLUTION=5 PICTURE_HIDDEN_LAYERS="li1 met1 met4 met5" openroad -no_splash -exit flow/picture.tcl > $(NATIVE_DIR)/picture.log 2>&1
+	cp $(NATIVE_DIR)/6_final.png $@
