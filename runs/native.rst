@@ -7,8 +7,9 @@ estimate and extraction uses the scaled rules. ``make native`` builds it into ``
 the frozen flow's floorplan, placement, routing and routed ECO scripts and a clock tree of its own
 (``native/``). The figures below are from commit 356265d at 8 threads unless a line says otherwise.
 The picture of the native layout is runs/bormio_cmp_native_layout.png (``make
-runs/bormio_cmp_native_layout.png``, met2 and met3 shown at 5 um a pixel). Release 1.0 stays as it was: ``make`` and ``make kit-eco`` gave their DEF digests again on this
-machine (f148db07... and 4d24797d...).
+runs/bormio_cmp_native_layout.png``, met2 and met3 shown at 5 um a pixel). Release 1.0 stays as it
+was: ``make`` and ``make kit-eco`` gave their DEF digests again on this machine (f148db07... and
+4d24797d...).
 
 Synthesis and placement
 -----------------------
