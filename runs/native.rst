@@ -153,6 +153,31 @@ the balance on the global routes counts 0.2 ns a clkbuf_4, and routed they take 
 a branch that was 2.6 ns early on the global routes got 13 and now ends last. The tree has 905
 padding cells in all (clkbuf_4 driving one tree cell), 31% of its cells.
 
+Hand-off models against the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make native-handoff`` writes a timing model at each corner in a session of its own, and
+``make native-clock-tree-paths`` sets their clock tree paths beside the measured insertion:
+
+=====  ======  ==============  ===============  ===============
+Clock  Corner  Registers, min  Registers, mean  Model min, max
+               and max (ns)    (ns)             (ns)
+=====  ======  ==============  ===============  ===============
+clk    ss      6.585, 8.410    7.470            6.609, 7.773
+clk    tt      3.576, 4.492    4.012            3.533, 4.113
+clk    ff      2.309, 2.916    2.609            2.289, 2.674
+pclk   ss      1.383, 1.571    1.476            0.975, 1.017
+pclk   tt      0.741, 0.847    0.803            0.523, 0.556
+pclk   ff      0.479, 0.553    0.525            0.342, 0.371
+=====  ======  ==============  ===============  ===============
+
+The models' ``clk`` paths lie within the registers' spread at every corner; their maximum sits
+0.4 to 0.6 ns under the latest register, since the models take no derate and a sharp input edge.
+The ``pclk`` paths of the models read about 0.4 ns (ss) less than the registers' earliest arrival.
+The ``pclk`` pin sees 80 to 93 fF, most of it the wire to its root buffer, and we have not
+traced how the model counts that wire. The integration notes tell the chip to time ``pclk``
+flat against the SPEF.
+
 Worst paths
 -----------
 
