@@ -561,7 +561,7 @@ clock-tree builder makes only the leaf trees.
   registers, and every other gate one copy per region too, since even the smaller ones spread their
   registers over several regions: 53 copies of the twelve gates in all.
 - Leaves. Below each copy and each free buffer the clock-tree builder makes the leaf tree, with
-  clkbuf_4 and clkbuf_8, clusters of at most 24 sinks, an aim of 0.24 ns at the register pins at ss,
+  clkbuf_4 and clkbuf_8, clusters of at most 24 sinks, an aim of 0.21 ns at the register pins at ss,
   a skew bound of 0.15 ns and a buffer at least every 500 um.
 - Balance. The branches below the taps end at different times, because the taps lie at different
   distances and the leaf trees differ in depth. Each branch is timed at ss, and each one that ends
