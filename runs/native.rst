@@ -270,6 +270,23 @@ native-equivalence                 EQUIVALENT, with the 53 gate copies
 native-handoff                     views written; the pin list equals release 1.0's
 =================================  =============================================================
 
+Continuous integration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit cee874b passed ``.ci/run``: 20 steps passed, none failed, in 41 minutes
+beside a sign-off run on the same machine. The two native steps took 6.6 of them, and the clean
+clone of release 1.0 had taken 25 minutes without them. Its native placement gave the same DEF
+digest as ours (097bed7d...), and its frozen flow f148db07... again.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/bormio_cmp_native.toml --release -j 6`` on commit cee874b, the same layout,
+ended with SIGNOFF FAIL: 28 checks passed, the record among them (its figures equal to
+runs/signoff.csv), and clocks, electrical and goals failed on the same four items, which the
+release bars do not accept as open. Release 1.1 is therefore not released, and the ECO layout of
+release 1.0 stays the one to integrate.
+
 Before and after
 ----------------
 
