@@ -42,8 +42,8 @@ native, flow            356265d  placement   +0.525      0         n/a        n/
 native, flow            356265d  clock tree  +0.229      0         +0.038     n/a       n/a       4.843
 native, flow            356265d  routed      -0.093      -0.093    +0.004     0         0         n/a
 native, flow            356265d  routed ECO  +0.098      0         +0.050     0         0         4.874
-sign-off, native        356265d  routed ECO  +0.064      n/a       +0.033     n/a       0         4.874
-release, native         cee874b  routed ECO  +0.064      n/a       +0.033     n/a       0         4.874
+sign-off, native        356265d  routed ECO  +0.064      n/a       +0.033     n/a       0         4.817
+release, native         cee874b  routed ECO  +0.064      n/a       +0.033     n/a       0         4.817
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
