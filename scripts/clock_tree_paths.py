@@ -3,7 +3,9 @@ import collections
 import hashlib
 import os
 import re
+import subprocess
 import sys
+import tempfile
 import textwrap
 
 import odb
@@ -291,16 +293,85 @@ def model_latency(handoff, corner):
         figures = {"capacitance": float(capacitance.group(1)) * 1000 if capacitance else None}
         for side in ("min", "max"):
             timing = re.search(rf"timing_type\s*:\s*{side}_clock_tree_path\s*;.*?cell_rise\s*\((\w+)\)\s*\{{\s*"
-                               rf"values\s*\(\s*\"({NUMBER})", block, re.S)
+                               r'values\s*\(\s*"([^"]+)"', block, re.S)
             if not timing:
                 raise ToolError(f"{path} has no {side}_clock_tree_path on {port}")
             template = re.search(rf"lu_table_template\s*\(\s*{timing.group(1)}\s*\)\s*\{{[^}}]*?"
-                                 rf"index_1\s*\(\s*\"\s*([\d.]+)", text)
-            if not template or float(template.group(1)) != 0:
+                                 r'index_1\s*\(\s*"([^"]+)"', text)
+            if not template:
+                raise ToolError(f"{path}: no index for the {side}_clock_tree_path table of {port}")
+            index = [float(value) for value in template.group(1).split(",")]
+            values = [float(value) for value in timing.group(2).split(",")]
+            if len(index) != len(values) or index[0] != 0:
                 raise ToolError(f"{path}: the {side}_clock_tree_path table of {port} does not start at zero slew")
-            figures[side] = float(timing.group(2))
+            figures[side] = values[0]
+            figures[f"{side}_table"] = (index, values)
         found[port] = figures
     return found
+
+
+def lookup(table, slew):
+    index, values = table
+    if slew > index[-1]:
+        raise ToolError(f"pin slew {slew:.3f} ns lies beyond the model's table ({index[-1]:.3f} ns)")
+    for number in range(len(index) - 1):
+        if slew <= index[number + 1]:
+            share = (slew - index[number]) / (index[number + 1] - index[number])
+            return values[number] + share * (values[number + 1] - values[number])
+
+
+# The clock tree path of a model starts at its pin. An integrator's timer adds the delay of the
+# port's driver into the pin capacitance and reads the table at the driver's slew, so the model is
+# placed in a one-cell top behind the driving cell of the hand-off's functional constraints.
+def port_drivers(handoff):
+    path = os.path.join(handoff, "bormio_cmp_func.sdc")
+    if not os.path.isfile(path):
+        raise ToolError(f"no functional constraints in {handoff}")
+    drivers = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"^set_driving_cell (.*) \[get_ports \{(\w+)\}\]$", line.strip())
+            if match and match.group(2) in CLOCK_PORTS:
+                drivers[match.group(2)] = match.group(1)
+    missing = [port for port in CLOCK_PORTS if port not in drivers]
+    if missing:
+        raise ToolError(f"{path} sets no driving cell on {missing[0]}")
+    return drivers
+
+
+def model_in_context(handoff, corner, model, report_dir):
+    drivers = port_drivers(handoff)
+    ports = " ".join(CLOCK_PORTS)
+    connections = ", ".join(f".{port}({port})" for port in CLOCK_PORTS)
+    script = [f"read_liberty {os.environ[CORNERS[corner][0]]}",
+              f"read_liberty {os.path.abspath(os.path.join(handoff, f'bormio_cmp_{corner}.lib'))}",
+              "read_verilog top.v", "link_design top"]
+    script += [f"create_clock -name {port} -period 10 [get_ports {port}]" for port in CLOCK_PORTS]
+    script += ["set_propagated_clock [all_clocks]"]
+    script += [f"set_driving_cell {drivers[port]} [get_ports {port}]" for port in CLOCK_PORTS]
+    script += [f"foreach port {{{ports}}} {{",
+               "  set pin [get_pins u_block/$port]",
+               "  puts \"pin $port [get_property $pin slew_max_rise] [get_property $pin arrival_max_rise]\"",
+               "}"]
+    # sta 3.1.0 ends with a segmentation fault when a pin's arrival is asked for before its slew.
+    with tempfile.TemporaryDirectory(dir=report_dir) as folder:
+        with open(os.path.join(folder, "top.v"), "w") as netlist:
+            netlist.write(f"module top ({', '.join(CLOCK_PORTS)});\n  input {', '.join(CLOCK_PORTS)};\n"
+                          f"  bormio_cmp u_block ({connections});\nendmodule\n")
+        with open(os.path.join(folder, "context.tcl"), "w") as source:
+            source.write("\n".join(script) + "\n")
+        run = subprocess.run(["sta", "-no_splash", "-exit", "context.tcl"], cwd=folder, capture_output=True, text=True)
+    found = {}
+    for line in run.stdout.splitlines():
+        words = line.split()
+        if len(words) == 4 and words[0] == "pin":
+            found[words[1]] = (float(words[3]), float(words[2]))
+    if run.returncode != 0 or set(found) != set(CLOCK_PORTS):
+        raise ToolError(f"the {corner} model in context gave no pin timing:\n{run.stdout}{run.stderr}")
+    for port, (arrival, slew) in found.items():
+        model[port].update({"driver": arrival, "slew": slew,
+                            "context_min": arrival + lookup(model[port]["min_table"], slew),
+                            "context_max": arrival + lookup(model[port]["max_table"], slew)})
 
 
 # TABLES
@@ -523,6 +594,9 @@ def corners_report(session, trees, options, edges):
     registers_at_ports = {mode: port_registers(session, mode) for mode in MODES}
     models = {corner: model_latency(options.handoff, corner) if options.handoff else None
               for corner in options.corners}
+    for corner, model in models.items():
+        if model:
+            model_in_context(options.handoff, corner, model, options.report_dir)
     rows = []
     for port, tree in trees.items():
         for mode in MODES:
@@ -550,7 +624,7 @@ def corners_report(session, trees, options, edges):
                              cell(max(late)), cell(max(late) - min(late)), str(len(at_ports)),
                              cell(min(port_early) if at_ports else None), cell(max(port_late) if at_ports else None),
                              cell(max(port_late) - min(port_late) if at_ports else None),
-                             cell(model.get("min")), cell(model.get("max"))])
+                             cell(model.get("context_min")), cell(model.get("context_max"))])
     capacitance_rows = []
     for port, tree in trees.items():
         for corner in options.corners:
@@ -561,15 +635,18 @@ def corners_report(session, trees, options, edges):
                 continue
             model = (models[corner] or {}).get(port, {})
             capacitance_rows.append([port, corner, cell(found["pin"], 2), cell(found["wire"], 2),
-                                     cell(found["total"], 2), cell(model.get("capacitance"), 2)])
+                                     cell(found["total"], 2), cell(model.get("capacitance"), 2),
+                                     cell(model.get("driver")), cell(model.get("slew")),
+                                     cell(model.get("min")), cell(model.get("max"))])
     if not options.handoff:
         source = "No hand-off folder was given, so the model columns are empty."
     elif all(model is None for model in models.values()):
         source = f"No timing model was found in {options.handoff}, so the model columns are empty."
     else:
-        source = f"""The model columns are the min and max clock tree paths at zero input transition (cell_rise)
-            of the timing models in {options.handoff}, which are written from the functional constraints
-            alone."""
+        source = f"""The model columns place the timing models of {options.handoff} behind the driving cell
+            that the functional constraints give each clock port: the driver's delay into the model's pin
+            capacitance, plus the min and max clock tree paths (cell_rise) read at the driver's slew. The
+            models carry no derate, so they fall inside the registers' derated minimum and maximum."""
     corners = ", ".join(f"{corner} ({library_name(os.environ[CORNERS[corner][0]]).split('__')[-1]} with "
                         f"{CORNERS[corner][2]})" for corner in options.corners)
     return [
@@ -583,8 +660,11 @@ def corners_report(session, trees, options, edges):
                "port min", "port max", "port skew", "model min", "model max"], rows),
         paragraph(source),
         paragraph("""Input capacitance of each clock port in fF, from its extracted net: the pin of the root
-            buffer, the wire to it and their sum, beside the pin capacitance in the timing model."""),
-        table(["clock", "corner", "pin", "wire", "total", "model"], capacitance_rows),
+            buffer, the wire to it and their sum, beside the pin capacitance in the timing model. Driver and
+            slew are the arrival and slew in ns at the model's pin behind the functional driving cell, and
+            the last two columns the model's clock tree paths at zero input transition."""),
+        table(["clock", "corner", "pin", "wire", "total", "model", "driver", "slew", "model min at 0",
+               "model max at 0"], capacitance_rows),
     ]
 
 
