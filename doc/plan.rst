@@ -532,9 +532,11 @@ bench workload at tt. We do not push area below that. Upsizing the weak drivers 
 the buffers that placement puts behind them, and the netlist must stay within the floorplan check's
 57% on the fixed outline.
 
-Clock tree
-~~~~~~~~~~
+Clock tree of the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This section and the two after it describe the tree of the first native build (commit 356265d).
+The second build replaces its distribution, as the section on the second build below describes.
 The tree above the leaves is built by script from the floorplan and the placed registers, and the
 clock-tree builder makes only the leaf trees.
 
@@ -643,3 +645,176 @@ Insertion and skew are the project's own figures, from its clock-tree report, an
 layout's insertion and skew are the floor that the native layout must beat. The native layout
 misses the aims, and its run record gives the causes and the three attempts. The slew aim at the
 register pins at ss is 0.21 ns, since 0.24 ns read 155 ps at tt in sign-off.
+
+Release 1.1, second build
+-------------------------
+
+The first native build kept the updated kit at every stage, the interface and the floorplan, and
+passed slack, hold, scan, equivalence and the floorplan checks at the scaled rules. It missed
+sign-off on four items: standard-cell area (1,590,628 against 1,564,250 um2), power (192.9 against
+185.0 mW, of which the clock 24.3 mW), one port register's skew (0.546 against 0.5 ns) and one data
+pin's slew (0.5215 against 0.5 ns). Its padded tree reached the registers 6.59 to 8.41 ns after the
+pin's edge at ss. The second build keeps the kit set-up, synthesis, floorplan, pins, macros, grid,
+scan chains, gate copies by region and leaf sizing from the tt slew. It replaces the distribution
+above the leaves and recovers area on the routed layout, and each change rests on a cause traced
+on the first build's layout.
+
+Causes traced on the first build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock-run capacitance. Sign-off's extraction reads the tree's runs 10% above the router's, not a
+  third (12,077 against 10,950 fF over 140 runs, trunk 424 against 386 fF). Two thirds of the
+  difference is coupling to the power grid, which sign-off's extractor credits with 8.9% of the
+  runs' capacitance and the router's with 3.0%. The rest sits on met3 and was not traced further.
+  The third came from comparing with the route stage's pattern-rule extraction, which reads the
+  runs 21% low at the median. The runs keep the ordinary clock layers, the route stage now reports
+  on the max rules, and the global-route estimate, which reads the runs 10% above sign-off, judges
+  the balance.
+- The slew at ``rebuffer39986/A``. The routed ECO's own extraction read it at 0.496 ns, inside the
+  limit but over the 0.45 ns that its 10% margin asks for. Repair had warned that it could not meet
+  the margin on that wire (a buf_12 already), and the rounds ended because they count only misses
+  of the limit itself. Sign-off read 3.2% more capacitance on the net and 0.5215 ns at the pin.
+  Over the 5,635 pins above 0.3 ns, sign-off's slew over the ECO's is 0.990 at the median, 1.064 at
+  the 90th percentile, 1.143 at the 99th and 1.335 at most, and 1.089 at the median on the clock
+  runs. The routed ECO now ends with a slew guard that holds the margin itself (below), and its
+  clock touch-up works to 0.40 ns.
+- The hand-off model's ``pclk`` path. The model counts no driver at its pin, by design, while the
+  measured arrivals carry the buf_4 of the functional constraints driving 103 fF of pin wire to a
+  root buffer 496 um away. That adds 0.33 ns of driver delay and 0.19 ns of slower edge at ss.
+  ``pclk`` now gets a clkbuf_8 at its pin, as ``clk`` has, and the comparison places each model
+  behind the same driving cell before it reads the model's table.
+- The placement's wire estimate. Over the 59,796 nets that placement buffered, sign-off's
+  extraction is above the estimate, not below it: total capacitance 1.042 times at the median and
+  1.228 times at the 90th percentile, wire capacitance 1.113 and 1.381 times. The routed length is
+  within 0.5% of the Steiner length at the median, so the gap is capacitance a micron (0.216 fF
+  routed against the estimate's 0.193). An estimate at the 90th percentile of the nets over 100 um
+  needs 0.29 fF a micron, and placing the native netlist with it added 122,972 um2 at placement.
+  That value is not taken. The placement keeps the kit's scaled layer values, and the routed
+  repair and recovery work on the extraction.
+
+Distribution
+~~~~~~~~~~~~
+
+``native/clock_tree.tcl`` builds the distribution from the placed registers, the macros and the
+channels, which it finds by query. Every tap is reached through the same number and kind of
+buffers, with the same stage length level by level.
+
+- Regions. The band is cut by count into 24 regions of about 850 registers, the south row into
+  four and the north row into two. In each macro column, each capture strip forms a region.
+- Routes. Distances are counted on a 10 um grid of the places clear of the SRAMs, so that a run
+  follows the channels. A run is a number of stages of one length, each an L between free places.
+  A run shorter than its level's length zigzags: each next buffer stands on the ring at the stage
+  length around the last one, nearest its share of the remaining route.
+- Hubs and feed. The taps are grouped around five hubs by k-means on the routed distance, each hub
+  at the free place with the least distance to its furthest tap, and the grouping whose longest
+  run from hub to tap is shortest is kept. The trunk ends at the feed, the free place with the
+  least route from the pin through it to the furthest hub.
+- Levels. The trunk runs from a clkbuf_8 at the pin to the feed. At the feed one run starts for
+  each hub, and at each hub one run for each of its taps, every run with its own clkbuf_8 at its
+  start. Every run of a level takes the stage count that the level's longest run needs at 600 um,
+  and that stage length. The last buffer of a tap's run is the tap.
+- Branches. A tap drives one clkbuf_4 for its region's free registers and a copy of each gate that
+  holds at least 200 registers in the region. A gate's smaller groups join its nearest copy within
+  600 um, or get a copy that the gate's other small groups within reach join.
+- Leaves. Below each copy and free buffer the clock-tree builder makes the leaf tree as in the
+  first build (clkbuf_4 and clkbuf_8, 24 sinks, 0.21 ns at ss, 0.15 ns of skew).
+- Levels in the small trees. A branch that ends 0.4 ns or more before the latest gets one more
+  level at the top of its leaf tree: the loads of its first buffer are split in two by place, each
+  half behind a clkbuf_8 at its centroid, and a branch that has such a level already grows it as a
+  tree, never as a chain. This runs in up to four passes on the placement's estimate and again on
+  the global routes.
+- Trim. A branch still early by more than 0.1 ns gets one buffer in front of its first cell,
+  clkbuf_1, 2, 4 or 8, whichever brings it nearest the latest. A branch never has more than one,
+  and no chain of padding is built.
+- ``pclk`` keeps the builder's small tree behind a clkbuf_8 at its pin.
+
+Insertion estimate
+~~~~~~~~~~~~~~~~~~
+
+``make native-tree-estimate`` estimates two distributions level by level on the placed registers,
+with the first build's routed stages at ss and the late derate (0.27 ns and 2.4 ps a femtofarad
+of load for a clkbuf_8, 0.23 fF a micron of routed clock wire), the branch points' loads, the
+routes around the macros, and 1.9 ns from a gate copy's input to the latest register of an
+850-register leaf tree, to which every branch is balanced. Power counts the distribution's wire
+at 0.324 mW a picofarad and 10.5 uW a cell at tt, from the first build's instance table.
+
+=================  ==============================  =============  =============
+Level              Hubs (A)                        A, arrival     B, arrival
+                                                   (ns)           (ns)
+=================  ==============================  =============  =============
+Trunk              4 clkbuf_8, 2,150 um (B 1,810)  2.590          2.402
+Feed               into 5 runs (B 2 spine runs)    2.967          2.715
+Runs               3 stages, 1,680 um to the hubs  4.735          6.492
+                   (B 8 stages, 2,780 um)
+Hub                into up to 13 runs              5.283          -
+Runs to the taps   2 stages, 900 um                6.340          -
+Tap                into the gate copies            6.704          6.856
+Copy and leaves    850-register leaf tree          8.604          8.756
+=================  ==============================  =============  =============
+
+Topology A is the hub tree above. Topology B is a spine along the band's east edge, fed at the
+height that makes the longest way from the feed shortest, with a rib from the spine to each tap,
+every rib as long as the longest way leaves it. A reaches the registers at 8.60 ns with 48.4 mm of
+distribution wire in 151 cells, 5.19 mW. B reaches them at 8.76 ns with 84.3 mm in 207 cells, 8.46
+mW, because most ribs fold to reach near taps over the longest way. We build A. Both miss the aim
+of 7.5 ns: the way from the pin to the south-east taps is 4.6 mm, eight or nine stages of 0.55 to
+0.6 ns, and a leaf tree of 850 registers takes 1.9 ns. Leaf trees of about 200 registers would
+take about 1.3 ns, at about 100 taps and twice the distribution's wire and power.
+
+Power budget
+~~~~~~~~~~~~
+
+From sign-off's instance table of the first build (bench workload at tt), summed by class:
+
+==========================  ========  =============  =================================
+Class                       Cells     First build    Second build, estimate
+                                      (mW)           (mW)
+==========================  ========  =============  =================================
+Leaf trees                  1,946     13.68          13.68
+Gate copies                 53        0.40           0.40
+Distribution                166       5.48           5.19
+Padding                     819       4.72           0
+Levels and trims            0         0              2.5 (about 350 clkbuf_8 at 7 uW)
+Clock                                 24.27          21.8
+Registers                   24,445    26.77          26.77
+Placement buffers           38,696    6.29           6.0 (recovery)
+Hold and later repair       9,204     0.92           0.92
+Other logic                 61,435    3.53           3.5
+SRAMs (table and fixed)     12        131.11         131.11
+Total                                 192.88         190.1
+==========================  ========  =============  =================================
+
+The budget does not close: 190 mW against 185.0. The leaf trees carry every register's clock pin
+and draw 13.7 mW alone, a matched distribution to taps 4.6 mm from the pin draws about 5 mW, and
+the levels that bring the small trees to the large ones' delay cost about 2.5 mW. Closing 185.0
+would need the clock at about 16.4 mW. We expect a miss of about 5 mW and record it.
+
+Area budget
+~~~~~~~~~~~
+
+Each lever's yield, measured on the first build's layout (runs/native2.rst):
+
+=========================================  =================================================
+Lever                                      Measured yield
+=========================================  =================================================
+Padding taken out                          -6,148 um2
+Levels and trims in its place              about +5,000 um2 (350 clkbuf_8, 70 small cells)
+Placement wire estimate at 0.29 fF/um      +122,972 um2 at placement, not taken
+Routed recovery (sizing down, removing     -82,443 um2 before the rounds that restore the
+buffers), 0.3 ns of setup margin           slew margin
+=========================================  =================================================
+
+With the routed recovery the budget closes: about 1.51 to 1.53 mm2 against 1,564,250 um2, if the
+rounds after it give back under half of what it takes.
+
+Clock-gating checks
+~~~~~~~~~~~~~~~~~~~
+
+A copy's enable is launched by registers whose clock arrives one balanced leaf tree after the
+copy's own clock, 1.4 to 1.9 ns at ss, and the two share the distribution only down to their
+common run. The enable path may therefore take the period less the uncertainty (9.7 ns), less the
+copy's setup (about 0.2 ns), less that leaf delay, less the late and early derates on the arms the
+two do not share (5% of about 4 ns each way). That is about 7.2 ns for the clock-to-output, the
+logic and the wire to the farthest copy, against about 3 ns for the re-encoder's enable over
+1.9 mm. Balanced leaves raise the copies' clock in the small regions, which gave the first build's
+worst end, so no launching register needs its clock from the copy's tap.

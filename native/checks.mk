@@ -7,7 +7,7 @@ NATIVE_HANDOFF_DIR = $(BUILD_DIR)/handoff_native
 NATIVE_SCRIPTS = native-banned native-check-floorplan-placed native-check-floorplan native-scan-flush \
                  native-clock-tree-report native-dout-load native-xprop native-equivalence native-clock-tree-paths
 
-.PHONY: native-checks native-banned-negative native-margins native-handoff $(NATIVE_SCRIPTS)
+.PHONY: native-checks native-banned-negative native-margins native-handoff native-tree-estimate $(NATIVE_SCRIPTS)
 
 native-checks:
 	status=0; for step in $(NATIVE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
@@ -63,6 +63,13 @@ native-dout-load: $(NATIVE_FINAL).gds
 native-clock-tree-paths: $(NATIVE_FINAL).gds $(NATIVE_HANDOFF_DIR)/bormio_cmp.lef
 	$(KIT_ECO_RULES_ENV) $(MEASURE) scripts/clock_tree_paths.py $(NATIVE_FINAL).def --report-dir $(NATIVE_DIR)/clocktree \
 	  --handoff $(NATIVE_HANDOFF_DIR)
+
+# TREE ESTIMATE
+# The level-by-level estimate of the two distributions that the specification compares, from the
+# placed registers and the first build's routed stage delays.
+native-tree-estimate: $(NATIVE_DIR)/3_place.odb
+	mkdir -p $(NATIVE_MEASURE_DIR)
+	python3 native/tree_estimate.py $(NATIVE_DIR)/3_place.def --lef $(SRAM_FLOW_LEFS) | tee $(NATIVE_MEASURE_DIR)/tree_estimate.rpt
 
 # FOUR-STATE RESET AND EQUIVALENCE
 native-xprop: $(NATIVE_FINAL).gds
