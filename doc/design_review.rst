@@ -6,7 +6,8 @@ They worked concrete cases through it and reported faults that they could show. 
 are kept here under our own identifiers (DR-1 to DR-16 follow the order of the review), together
 with three cases from a second reading of the plan (DR-17 to DR-19), five faults of the ECO
 plan found once the frozen layout stood (DR-20 to DR-24), and five faults from a reading of the
-release 1.1 plan, which builds the design again on the updated kit (DR-25 to DR-29). Runs named
+release 1.1 plan, which builds the design again on the updated kit (DR-25 to DR-29), and five from
+a reading of its second build's plan with the first build's records (DR-30 to DR-34). Runs named
 in the last column are runs of the top-level testbench (``+test=NAME``) or records under
 ``runs/``.
 
@@ -236,3 +237,57 @@ in the last column are runs of the top-level testbench (``+test=NAME``) or recor
        give its insertion at every corner, and the chip's tree is balanced again against them.
      - The hand-off models' clock paths against the clock-tree report at each corner
        (``native-clock-tree-paths``); the integration notes' table
+   * - DR-30
+     - A geometric H-tree from the core's centre puts its centre, both first branch points and 12
+       of 16 taps on macros. The SRAMs block met4 over their width and met5 carries the grid's
+       straps every 13.6 um, so the arms move into the channels and every tap ends 4.4 to 5 mm
+       from the pin, about 7.1 ns at ss and 7.5 ns derated with four leaf levels in the band. Met5
+       or a wide rule moves a stage by 2 to 11 ps against about 2 kohm of driver.
+     - serious
+     - The topology is chosen from a level-by-level estimate with the channel routes and the first
+       build's routed stages, between a hub tree on the channels and a band spine with ribs. The
+       aim is 7.5 ns at ss. Met5 and wide rules are not used as delay levers.
+     - ``native-tree-estimate`` (specification, second build) against ``native-clock-tree-paths``
+       level by level (runs/native2.rst)
+   * - DR-31
+     - Equal leaf depth is not equal delay. A band region of about 2,500 registers takes 2.29 ns
+       below its copy in four levels, a capture strip made four levels deep with single-load
+       buffers 1.34 ns. A copy's clock leads its enable's launching registers by 1.86 to 2.29 ns
+       plus the derates on 2.2 mm of unshared arms, so one more leaf level takes the first build's
+       worst end (+0.064 ns, ``rd_error`` to a far copy's enable) to about -0.37 ns.
+     - serious
+     - Leaf trees balanced to one delay at ss, by levels of fanout two at the top of the small
+       trees and one trim buffer at most, with their cost in the budgets. Each gating check has a
+       budget in the specification.
+     - Sign-off's slack at ss on the gating checks; the clock-tree report's skew over all and port
+       registers (runs/native2.rst)
+   * - DR-32
+     - The clock's share of the 185.0 mW bound is about 16.5 mW. From the first build's 24.3 mW,
+       taking out 819 to 905 padding cells saves 4.8 to 5.3 mW and shared arms in place of 48 mm of
+       runs 1.8 to 2.6 mW, which leaves 16.4 to 17.7 mW before the small trees' extra levels, and
+       185.1 to 187.5 mW in all.
+     - serious
+     - A power budget from the first build's instance table, written before building. It does not
+       close (about 190 mW expected), and the miss is written down with its cause.
+     - Sign-off's power goal; the budget against the measured table (runs/native2.rst)
+   * - DR-33
+     - After padding and hold, the placement's layer values and the routed recovery must return
+       20,500 to 21,600 um2, and layer values set at a class mean leave half of each class short.
+       The first build's routed ECO extracted with sign-off's ss rules yet let a pin through at
+       0.45 ns that sign-off read at 0.5215 ns, so dropping the slew margin fails the slew item.
+     - serious
+     - The placement estimate correlated net by net with sign-off's extraction (it is below the
+       extraction, and its 90th percentile would add 122,972 um2), the cause of the slew shift
+       traced to the margin that the ECO did not hold and to extraction (p99 1.143), a slew guard
+       that holds the margin, and a routed recovery whose yield is measured.
+     - Sign-off's electrical check and area goal; the correlation and recovery tables
+       (runs/native2.rst)
+   * - DR-34
+     - The plan released on SIGNOFF PASS alone, while the requirements also need the project's
+       scripts to pass, and it ended the area and power attempts after one.
+     - serious
+     - Release 1.1 replaces the ECO layout only on SIGNOFF PASS with every project script passing.
+       Attempts are counted by item, the first build as one for area and power, and the new
+       distribution starts its own count. An item missed after three stays pending with its best
+       figure and cause.
+     - The release rule in the README; signoff/pending (runs/native2.rst)
