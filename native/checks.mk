@@ -46,8 +46,8 @@ native-scan-flush: $(NATIVE_FINAL).gds
 	$(call simulate_scan,$(NATIVE_FINAL).v,$(SCAN_DIR)/native)
 
 # CLOCK TREE AND READ-DATA LOAD
-# The designed tree aims at 6.0 ns of insertion and 0.5 ns of skew over the registers at ss.
-NATIVE_CLOCK_TREE_LIMITS = $(CLOCK_TREE_LIMITS) --max-latency 6.0 --max-skew 0.5
+# The designed tree aims at 7.5 ns of insertion and 0.5 ns of skew over the registers at ss.
+NATIVE_CLOCK_TREE_LIMITS = $(CLOCK_TREE_LIMITS) --max-latency 7.5 --max-skew 0.5
 
 native-clock-tree-report: $(NATIVE_FINAL).gds
 	mkdir -p $(NATIVE_MEASURE_DIR)

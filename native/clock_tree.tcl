@@ -130,7 +130,6 @@ proc clear_of_macros {point} {
   }
   return [list $x $y]
 }
-
 # TREE CELLS
 # Capture registers are dont_touch, so their clock pin is moved with the mark lifted for the moment.
 proc move_pin {iterm net} {
@@ -145,11 +144,11 @@ proc move_pin {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-proc add_buffer {name point input_net} {
-  global block tree_master units tree_cells tree_nets
-  lassign [clear_of_macros $point] x y
-  set inst [odb::dbInst_create $block $tree_master $name]
-  $inst setLocation [expr {$x - [$tree_master getWidth] / 2}] [expr {$y - [$tree_master getHeight] / 2}]
+proc add_cell {master name point input_net} {
+  global block tree_cells tree_nets
+  lassign $point x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $block ${name}_net]
@@ -160,10 +159,17 @@ proc add_buffer {name point input_net} {
   return $output
 }
 
+proc add_buffer {name point input_net} {
+  global tree_master
+  return [add_cell $tree_master $name [clear_of_macros $point] $input_net]
+}
+
 # REGIONS
 # The regions follow the floorplan: the logic band west of the macros, the free rows south and
-# north of them, and each macro column with its channels and capture strips. Each is then cut at its median
-# along its long side into as many regions as its setting asks, and each column into its strips.
+# north of them, and the channels between the macro rows with their capture strips. The band and
+# the rows are cut at their median along the long side into as many regions as their settings
+# ask. The channels are told apart by height, wherever two registers in order of height lie
+# further apart than the gap, in each macro column, so that a region holds one capture strip.
 set column_boxes {}
 foreach box [lsort -integer -index 0 $macro_boxes] {
   lassign $box x0 y0 x1 y1
@@ -192,18 +198,13 @@ proc area_of {point} {
   if {$y > $stack_north} {
     return north
   }
-  set best 0
-  set best_distance ""
-  set index 0
-  foreach box $column_boxes {
-    set distance [expr {abs($x - ([lindex $box 0] + [lindex $box 2]) / 2)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
+  set column 0
+  foreach box [lrange $column_boxes 1 end] {
+    if {$x >= [lindex $box 0]} {
+      incr column
     }
-    incr index
   }
-  return column$best
+  return channel$column
 }
 
 proc cut {points parts} {
@@ -219,20 +220,13 @@ proc cut {points parts} {
   return [concat [cut [lrange $sorted 0 [expr {$middle - 1}]] $low_parts] [cut [lrange $sorted $middle end] [expr {$parts - $low_parts}]]]
 }
 
-set areas [dict create]
-foreach point $points {
-  dict lappend areas [area_of $point] $point
-}
-array set parts [list band $::env(NATIVE_BAND_REGIONS) south $::env(NATIVE_SOUTH_REGIONS) north $::env(NATIVE_NORTH_REGIONS)]
-# In a macro column the registers stand in the capture strips at the macros' read faces, so a
-# column is cut wherever two registers in order of height lie further apart than the gap.
-proc strips {points} {
+proc channels {points} {
   global units
   set groups {}
   set group {}
   set last ""
   foreach point [lsort -integer -index 1 $points] {
-    if {$last ne "" && [lindex $point 1] - $last > $::env(NATIVE_COLUMN_GAP) * $units} {
+    if {$last ne "" && [lindex $point 1] - $last > $::env(NATIVE_CHANNEL_GAP) * $units} {
       lappend groups $group
       set group {}
     }
@@ -243,168 +237,517 @@ proc strips {points} {
   return $groups
 }
 
+set areas [dict create]
+foreach point $points {
+  dict lappend areas [area_of $point] $point
+}
+array set parts [list band $::env(NATIVE_BAND_REGIONS) south $::env(NATIVE_SOUTH_REGIONS) north $::env(NATIVE_NORTH_REGIONS)]
 set regions {}
 foreach area [lsort [dict keys $areas]] {
   if {[info exists parts($area)]} {
     set groups [cut [dict get $areas $area] $parts($area)]
   } else {
-    set groups [strips [dict get $areas $area]]
+    set groups [channels [dict get $areas $area]]
   }
   set index 0
   foreach members $groups {
-    lappend regions [list ${area}_$index [centroid $members] $members]
+    lappend regions [list ${area}_$index [clear_of_macros [centroid $members]] $members]
     incr index
   }
 }
 
-# H-TREE
-# The centre stands at the centroid of every register. Each run to a tap starts with its own
-# clkbuf_8 there, so that a quadrant's net drives only the run buffers.
-proc quadrants {regions point} {
-  lassign $point x y
-  set groups [dict create]
-  foreach region $regions {
-    lassign [lindex $region 1] rx ry
-    dict lappend groups [expr {$rx >= $x}][expr {$ry >= $y}] $region
+# ROUTING GRID
+# Clock runs cannot cross the SRAMs, so distances are counted on a grid of free places around
+# them, and every stage of a run is an L between free places.
+set grid [expr {$::env(NATIVE_GRID) * $units}]
+set grid_x0 [$core xMin]
+set grid_y0 [$core yMin]
+set grid_columns [expr {([$core xMax] - $grid_x0) / $grid}]
+set grid_rows [expr {([$core yMax] - $grid_y0) / $grid}]
+set free [lrepeat [expr {$grid_columns * $grid_rows}] 1]
+foreach box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  set gap [expr {2 * $units}]
+  set i0 [expr {max(0, int(ceil(double($x0 - $gap - $grid_x0) / $grid)))}]
+  set i1 [expr {min($grid_columns - 1, ($x1 + $gap - $grid_x0) / $grid)}]
+  set j0 [expr {max(0, int(ceil(double($y0 - $gap - $grid_y0) / $grid)))}]
+  set j1 [expr {min($grid_rows - 1, ($y1 + $gap - $grid_y0) / $grid)}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      lset free [expr {$j * $grid_columns + $i}] 0
+    }
   }
-  return [dict values $groups]
 }
 
-# A run of wire from one point to the next starts with a buffer and gets a repeater wherever the
-# run since the last buffer reaches the spacing. It goes down or up first and then across, and
-# returns the net that arrives at the far end.
-proc add_run {name from to input_net} {
-  global spacing units
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set stages [expr {max(1, int(ceil(double($length) / $spacing)))}]
-  set net [add_buffer $name $from $input_net]
-  for {set stage 1} {$stage < $stages} {incr stage} {
-    set run [expr {$length * $stage / $stages}]
-    if {$run <= abs($y1 - $y0)} {
-      set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $run : -$run)}]]
-    } else {
-      set across [expr {$run - abs($y1 - $y0)}]
-      set point [list [expr {$x0 + ($x1 > $x0 ? $across : -$across)}] $y1]
+proc grid_cell {point} {
+  global grid grid_x0 grid_y0 grid_columns grid_rows
+  lassign $point x y
+  set i [expr {min($grid_columns - 1, max(0, int(round(double($x - $grid_x0) / $grid))))}]
+  set j [expr {min($grid_rows - 1, max(0, int(round(double($y - $grid_y0) / $grid))))}]
+  return [expr {$j * $grid_columns + $i}]
+}
+
+proc grid_point {cell} {
+  global grid grid_x0 grid_y0 grid_columns
+  return [list [expr {$grid_x0 + ($cell % $grid_columns) * $grid}] [expr {$grid_y0 + ($cell / $grid_columns) * $grid}]]
+}
+
+# Distance in grid steps from one place to every free place, by breadth-first search.
+array set distance_maps {}
+proc distances {point} {
+  global free grid_columns grid_rows distance_maps
+  set start [grid_cell [clear_of_macros $point]]
+  if {[info exists distance_maps($start)]} {
+    return $distance_maps($start)
+  }
+  set count [expr {$grid_columns * $grid_rows}]
+  set map [lrepeat $count -1]
+  lset map $start 0
+  set queue [list $start]
+  set head 0
+  while {$head < [llength $queue]} {
+    set cell [lindex $queue $head]
+    incr head
+    set next [expr {[lindex $map $cell] + 1}]
+    set i [expr {$cell % $grid_columns}]
+    set neighbours {}
+    if {$i > 0} { lappend neighbours [expr {$cell - 1}] }
+    if {$i < $grid_columns - 1} { lappend neighbours [expr {$cell + 1}] }
+    if {$cell >= $grid_columns} { lappend neighbours [expr {$cell - $grid_columns}] }
+    if {$cell + $grid_columns < $count} { lappend neighbours [expr {$cell + $grid_columns}] }
+    foreach neighbour $neighbours {
+      if {[lindex $free $neighbour] && [lindex $map $neighbour] < 0} {
+        lset map $neighbour $next
+        lappend queue $neighbour
+      }
     }
-    set net [add_buffer ${name}_repeater$stage $point $net]
+  }
+  set distance_maps($start) $map
+  return $map
+}
+
+proc route_length {from to} {
+  global grid
+  return [expr {[lindex [distances $to] [grid_cell [clear_of_macros $from]]] * $grid}]
+}
+
+# A stage from one place to another is routable as drawn when one of its two L shapes stays on free places.
+proc l_free {from to} {
+  global free grid_columns
+  set a [grid_cell $from]
+  set b [grid_cell $to]
+  set ai [expr {$a % $grid_columns}]
+  set aj [expr {$a / $grid_columns}]
+  set bi [expr {$b % $grid_columns}]
+  set bj [expr {$b / $grid_columns}]
+  foreach corner [list [list $bi $aj] [list $ai $bj]] {
+    lassign $corner ci cj
+    set clear 1
+    foreach {i0 j0 i1 j1} [list $ai $aj $ci $cj $ci $cj $bi $bj] {
+      set di [expr {$i1 > $i0 ? 1 : -1}]
+      set dj [expr {$j1 > $j0 ? 1 : -1}]
+      for {set i $i0} {$i != $i1 + $di && $clear} {incr i $di} {
+        for {set j $j0} {$j != $j1 + $dj && $clear} {incr j $dj} {
+          if {![lindex $free [expr {$j * $grid_columns + $i}]]} {
+            set clear 0
+          }
+        }
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# MATCHED RUNS
+# A run from one place to another is a number of stages of one length, each an L between free
+# places, so that every run of a level carries the same wire and the same buffers whatever the
+# distance it covers. A run shorter than its level's length zigzags. Each next place is taken on
+# the ring at the stage length around the last one, closest to its share of the remaining route.
+proc run_places {from to stages length} {
+  global grid grid_columns grid_rows free units
+  set map [distances $to]
+  set from [clear_of_macros $from]
+  set total [lindex $map [grid_cell $from]]
+  set steps [expr {int(round(double($length) / $grid))}]
+  set places {}
+  set here [grid_cell $from]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set left [expr {$stages - $stage}]
+    set aim [expr {double($total) * $left / $stages}]
+    set hi [expr {$here % $grid_columns}]
+    set hj [expr {$here / $grid_columns}]
+    set best ""
+    for {set di [expr {-$steps}]} {$di <= $steps} {incr di} {
+      set rest [expr {$steps - abs($di)}]
+      foreach dj [lsort -unique [list $rest [expr {-$rest}]]] {
+        set i [expr {$hi + $di}]
+        set j [expr {$hj + $dj}]
+        if {$i < 0 || $j < 0 || $i >= $grid_columns || $j >= $grid_rows} {
+          continue
+        }
+        set cell [expr {$j * $grid_columns + $i}]
+        if {![lindex $free $cell]} {
+          continue
+        }
+        set remaining [lindex $map $cell]
+        if {$remaining < 0 || ![l_free [grid_point $here] [grid_point $cell]]} {
+          continue
+        }
+        # The place must leave a route that the remaining stages can cover, and the last but one
+        # must lie one stage from the end. Where the free space allows neither, the nearest wins.
+        if {$left == 1} {
+          set score [expr {abs($remaining - $steps)}]
+        } else {
+          set score [expr {0.25 * abs($remaining - $aim) + max(0, $remaining - $left * $steps)}]
+        }
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $cell]
+        }
+      }
+    }
+    if {$best eq ""} {
+      # No free place on the ring: step along the route instead, and the run comes out short.
+      set best [list 0 [route_step $here $map $steps]]
+      puts "clock_tree: run from [grid_point [grid_cell $from]] to $to comes out short at stage $stage"
+    } elseif {[lindex $best 0] > 2 && ($left == 1 || [lindex [distances $to] [lindex $best 1]] > $left * $steps)} {
+      puts [format "clock_tree: run from %s to %s misses its length at stage %d" [lmap value [grid_point [grid_cell $from]] {expr {$value / $units}}] \
+        [lmap value $to {expr {$value / $units}}] $stage]
+    }
+    set here [lindex $best 1]
+    lappend places [grid_point $here]
+  }
+  lappend places $to
+  return $places
+}
+
+proc route_step {here map steps} {
+  global grid_columns
+  for {set step 0} {$step < $steps && [lindex $map $here] > 0} {incr step} {
+    set i [expr {$here % $grid_columns}]
+    foreach neighbour [list [expr {$here - 1}] [expr {$here + 1}] [expr {$here - $grid_columns}] [expr {$here + $grid_columns}]] {
+      if {$neighbour >= 0 && $neighbour < [llength $map] && [lindex $map $neighbour] == [lindex $map $here] - 1} {
+        set here $neighbour
+        break
+      }
+    }
+  }
+  return $here
+}
+
+# A run starts with its own buffer at its first place, driven from the branch point, and ends with
+# the buffer at its last place, which drives the next branch point or the region.
+proc add_run {name from to stages length input_net} {
+  set places [run_places $from $to $stages $length]
+  set net [add_buffer $name $from $input_net]
+  set index 1
+  foreach place $places {
+    set suffix [expr {$index == [llength $places] ? "end" : $index}]
+    set net [add_buffer ${name}_$suffix $place $net]
+    incr index
   }
   return $net
 }
 
-# The first level is one buffer for each quadrant around the centre, and the second one run from
-# there to each tap of the quadrant, so that every tap is reached along the shortest way.
-set taps {}
-proc branch {name point net regions} {
-  global taps
-  set quadrant 0
-  foreach group [quadrants $regions $point] {
-    set quadrant_net [add_buffer ${name}_$quadrant $point $net]
-    set side 0
-    foreach region $group {
-      lassign $region region_name target members
-      set run_net [add_run ${name}_${quadrant}_$side $point $target $quadrant_net]
-      set tap_net [add_buffer ${name}_${quadrant}_${side}_tap $target $run_net]
-      lappend taps [list $region_name $target $tap_net $members]
-      incr side
+# GATE COPIES AND BRANCHES
+# Each region's registers are sorted into branches: the free ones behind one clkbuf_4, and those of
+# each gate behind a copy of the gate. A gate is copied into a region only where it holds enough
+# registers there to fill a leaf tree. Its registers in other regions join its copy in the nearest
+# region that has one within reach, and otherwise get a copy of their own, which the gate's
+# smaller groups within reach join in turn, from the largest group down. The free registers of a
+# small group join the nearest region's free buffer in the same way.
+set counts [dict create]
+set index 0
+foreach region $regions {
+  foreach member [lindex $region 2] {
+    dict incr counts [lindex $member 2],$index
+  }
+  incr index
+}
+proc region_distance {a b} {
+  global regions
+  lassign [lindex $regions $a 1] ax ay
+  lassign [lindex $regions $b 1] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set homes [dict create]
+foreach owner [concat free $gates] {
+  set minimum [expr {$owner eq "free" ? $::env(NATIVE_FREE_MINIMUM) : $::env(NATIVE_GATED_MINIMUM)}]
+  set kept {}
+  set most -1
+  set most_count 0
+  for {set index 0} {$index < [llength $regions]} {incr index} {
+    set count [expr {[dict exists $counts $owner,$index] ? [dict get $counts $owner,$index] : 0}]
+    if {$count >= $minimum} {
+      lappend kept $index
     }
-    incr quadrant
+    if {$count > $most_count} {
+      set most $index
+      set most_count $count
+    }
+  }
+  if {[llength $kept] == 0} {
+    set kept [list $most]
+  }
+  set order {}
+  for {set index 0} {$index < [llength $regions]} {incr index} {
+    if {[dict exists $counts $owner,$index]} {
+      lappend order [list $index [dict get $counts $owner,$index]]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 1 $order] {
+    set index [lindex $entry 0]
+    set home [lindex $kept 0]
+    foreach candidate $kept {
+      if {[region_distance $index $candidate] < [region_distance $index $home]} {
+        set home $candidate
+      }
+    }
+    if {[region_distance $index $home] > $::env(NATIVE_JOIN_REACH) * $units} {
+      set home $index
+      lappend kept $index
+    }
+    dict set homes $owner,$index $home
   }
 }
 
-# TRUNK
-# The root stands at the clk pin, and the trunk takes the clock to the centroid of every register.
+# HUBS
+# The taps are grouped around a few hubs by k-means on the routed distance, starting from the tap
+# furthest from the clock pin and adding the tap furthest from the hubs so far. Each hub stands at
+# the free place with the least routed distance to its furthest tap.
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set root_point [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 10 * $units}]]
+set root_point [clear_of_macros [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core yMax] - 10 * $units}]]]
+set tap_points [lmap region $regions {lindex $region 1}]
+set pin_map [distances $root_point]
+set tap_maps [lmap point $tap_points {distances $point}]
+
+proc furthest_tap {hubs} {
+  global tap_maps
+  set best -1
+  set best_distance -1
+  set index 0
+  foreach map $tap_maps {
+    set nearest ""
+    foreach hub $hubs {
+      set distance [lindex $map [grid_cell $hub]]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $best_distance} {
+      set best $index
+      set best_distance $nearest
+    }
+    incr index
+  }
+  return $best
+}
+
+proc minimax_place {indices} {
+  global tap_maps tap_points free grid grid_columns
+  set xs [lmap index $indices {lindex $tap_points $index 0}]
+  set ys [lmap index $indices {lindex $tap_points $index 1}]
+  set stride [expr {2 * $grid}]
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - 5 * $stride}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + 5 * $stride}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - 5 * $stride}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + 5 * $stride}]
+  set best ""
+  for {set x $x0} {$x <= $x1} {incr x $stride} {
+    for {set y $y0} {$y <= $y1} {incr y $stride} {
+      set cell [grid_cell [list $x $y]]
+      if {![lindex $free $cell]} {
+        continue
+      }
+      set worst 0
+      foreach index $indices {
+        set distance [lindex $tap_maps $index $cell]
+        if {$distance < 0} {
+          set worst 1e9
+          break
+        }
+        set worst [expr {max($worst, $distance)}]
+      }
+      if {$best eq "" || $worst < [lindex $best 0]} {
+        set best [list $worst [grid_point $cell]]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc group_taps {hubs} {
+  global tap_maps
+  set members [lrepeat [llength $hubs] {}]
+  set index 0
+  foreach map $tap_maps {
+    set nearest 0
+    for {set hub 1} {$hub < [llength $hubs]} {incr hub} {
+      if {[lindex $map [grid_cell [lindex $hubs $hub]]] < [lindex $map [grid_cell [lindex $hubs $nearest]]]} {
+        set nearest $hub
+      }
+    }
+    lset members $nearest [concat [lindex $members $nearest] $index]
+    incr index
+  }
+  return $members
+}
+
+# Each start gives its own grouping, and the one whose longest run from a hub to a tap is
+# shortest is kept, since every tap's run takes that length.
+set best ""
+for {set start 0} {$start < [llength $tap_points]} {incr start $::env(NATIVE_HUB_START_STEP)} {
+  set hubs [list [lindex $tap_points $start]]
+  while {[llength $hubs] < $::env(NATIVE_HUBS)} {
+    lappend hubs [lindex $tap_points [furthest_tap $hubs]]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set members [group_taps $hubs]
+    set moved {}
+    foreach group $members hub $hubs {
+      lappend moved [expr {[llength $group] > 0 ? [minimax_place $group] : $hub}]
+    }
+    if {$moved eq $hubs} {
+      break
+    }
+    set hubs $moved
+  }
+  set members [group_taps $hubs]
+  set longest 0
+  for {set hub 0} {$hub < [llength $hubs]} {incr hub} {
+    foreach index [lindex $members $hub] {
+      set longest [expr {max($longest, [lindex $tap_maps $index [grid_cell [lindex $hubs $hub]]])}]
+    }
+  }
+  if {$best eq "" || $longest < [lindex $best 0]} {
+    set best [list $longest $hubs $members]
+  }
+}
+lassign $best longest hubs members
+
+# The trunk ends at the free place with the least route from the pin through it to the furthest
+# hub, and of those the one nearest the hubs, so that the runs of the first level stay short.
+set hub_maps [lmap hub $hubs {distances $hub}]
+set best ""
+for {set cell 0} {$cell < [llength $free]} {incr cell 2} {
+  if {![lindex $free $cell] || [lindex $pin_map $cell] < 0} {
+    continue
+  }
+  set worst 0
+  foreach map $hub_maps {
+    set worst [expr {max($worst, [lindex $map $cell])}]
+  }
+  set score [list [expr {[lindex $pin_map $cell] + $worst}] $worst]
+  if {$best eq "" || [lindex $score 0] < [lindex $best 0] || ([lindex $score 0] == [lindex $best 0] && $worst < [lindex $best 1])} {
+    set best [concat $score $cell]
+  }
+}
+set feed_point [grid_point [lindex $best 2]]
+
+# LEVELS
+# Every level's runs take the stage count that its longest run needs at the repeater spacing,
+# and share that stage length.
+set trunk_length [route_length $root_point $feed_point]
+set first_length [tcl::mathfunc::max {*}[lmap hub $hubs {route_length $feed_point $hub}]]
+set second_length 0
+for {set hub 0} {$hub < [llength $hubs]} {incr hub} {
+  foreach index [lindex $members $hub] {
+    set second_length [expr {max($second_length, [route_length [lindex $hubs $hub] [lindex $tap_points $index]])}]
+  }
+}
+proc stages_of {length} {
+  global spacing
+  return [expr {max(1, int(ceil(double($length) / $spacing)))}]
+}
+set trunk_stages [stages_of $trunk_length]
+set first_stages [stages_of $first_length]
+set second_stages [stages_of $second_length]
+proc um {value} {
+  global units
+  return [expr {round(double($value) / $units)}]
+}
+puts [format "clock_tree: feed at %s um, trunk %d um in %d stages, %d hubs with runs of %d um in %d stages, %d taps with runs of %d um in %d stages" \
+  [lmap value $feed_point {um $value}] [um $trunk_length] $trunk_stages [llength $hubs] [um $first_length] $first_stages \
+  [llength $regions] [um $second_length] $second_stages]
+
+# TRUNK, HUBS AND TAPS
 foreach iterm [$clock_net getITerms] {
   move_pin $iterm NULL
 }
-set centre_point [centroid $points]
-set trunk_net [add_run clk_trunk $root_point $centre_point $clock_net]
-branch clk_tree $centre_point $trunk_net $regions
-
-# TAPS AND GATE COPIES
-# At each tap one buffer takes the region's free registers, and a copy of each cloned gate its
-# registers of that gate, so that both kinds of branch start with one cell at the tap. A copy
-# stands at its registers' centroid, or within a short reach of the tap toward it, so that the
-# tap's own net stays short. The other
-# gates join the tap of the region that holds most of their registers.
-set cloned_gates {}
-foreach gate $gates {
-  foreach pattern $::env(NATIVE_CLONED_GATES) {
-    if {[string match $pattern [$gate getName]]} {
-      lappend cloned_gates $gate
-      break
-    }
+set feed_net [add_run clk_trunk $root_point $feed_point $trunk_stages [expr {$trunk_length / $trunk_stages}] $clock_net]
+set taps {}
+for {set hub 0} {$hub < [llength $hubs]} {incr hub} {
+  set hub_point [lindex $hubs $hub]
+  puts [format "clock_tree: hub %d at %s um: %d taps" $hub [lmap value $hub_point {um $value}] [llength [lindex $members $hub]]]
+  set hub_net [add_run clk_hub$hub $feed_point $hub_point $first_stages [expr {$first_length / $first_stages}] $feed_net]
+  foreach index [lindex $members $hub] {
+    lassign [lindex $regions $index] name point
+    set tap_net [add_run clk_tap_$name $hub_point $point $second_stages [expr {$second_length / $second_stages}] $hub_net]
+    lappend taps [list $index $name $point $tap_net]
   }
 }
+
+# BRANCHES AT THE TAPS
+# A copy stands at its registers' centroid, or within a short reach of the tap toward it, so that
+# the tap's own net stays short.
 set free_master [$db findMaster $::env(NATIVE_FREE_BUFFER)]
-set leaf_nets {}
-set gate_votes [dict create]
-set tap_index 0
+set tap_nets [dict create]
 foreach tap $taps {
-  lassign $tap name point tap_net members
-  set free {}
-  set gated [dict create]
-  foreach member $members {
+  lassign $tap index name point tap_net
+  dict set tap_nets $index [list $name $point $tap_net]
+}
+set branch_pins [dict create]
+set index 0
+foreach region $regions {
+  foreach member [lindex $region 2] {
     lassign $member x y owner iterm
-    if {$owner eq "free"} {
-      lappend free $iterm
-    } elseif {$owner in $cloned_gates} {
-      dict lappend gated $owner [list $x $y $iterm]
-    } else {
-      dict incr gate_votes [$owner getName],$tap_index
-    }
+    dict lappend branch_pins $owner,[dict get $homes $owner,$index] [list $x $y $iterm]
   }
-
-  if {[llength $free] > 0} {
-    set saved $tree_master
-    set tree_master $free_master
-    set free_net [add_buffer clk_${name}_free $point $tap_net]
-    set tree_master $saved
-    foreach iterm $free {
-      move_pin $iterm $free_net
-    }
-    lappend leaf_nets $free_net
+  incr index
+}
+set leaf_nets {}
+set copies [dict create]
+dict for {key registers} $branch_pins {
+  lassign [split $key ,] owner index
+  lassign [dict get $tap_nets $index] name point tap_net
+  lassign $point tap_x tap_y
+  lassign [centroid $registers] x y
+  set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+  set reach [expr {$::env(NATIVE_GATE_REACH) * $units}]
+  if {$distance > $reach} {
+    set x [expr {$tap_x + round(($x - $tap_x) * $reach / $distance)}]
+    set y [expr {$tap_y + round(($y - $tap_y) * $reach / $distance)}]
   }
-
-  set report {}
-  dict for {gate registers} $gated {
-    set gate_net [[$gate findITerm GCLK] getNet]
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$name]
-    lassign $point tap_x tap_y
-    lassign [centroid $registers] x y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    set reach [expr {$::env(NATIVE_GATE_REACH) * $units}]
-    if {$distance > $reach} {
-      set x [expr {$tap_x + round(($x - $tap_x) * $reach / $distance)}]
-      set y [expr {$tap_y + round(($y - $tap_y) * $reach / $distance)}]
-    }
-    lassign [clear_of_macros [list $x $y]] x y
+  lassign [clear_of_macros [list $x $y]] x y
+  if {$owner eq "free"} {
+    set branch_net [add_cell $free_master clk_${name}_free [list $x $y] $tap_net]
+  } else {
+    set copy [odb::dbInst_create $block [$owner getMaster] [$owner getName]_$name]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     foreach pin {GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      [$copy findITerm $pin] connect [[$owner findITerm $pin] getNet]
     }
     [$copy findITerm CLK] connect $tap_net
-    set copy_net [odb::dbNet_create $block [$gate_net getName]_$name]
-    $copy_net setSigType CLOCK
-    [$copy findITerm GCLK] connect $copy_net
-    foreach register $registers {
-      move_pin [lindex $register 2] $copy_net
-    }
-    lappend leaf_nets $copy_net
+    set branch_net [odb::dbNet_create $block [[[$owner findITerm GCLK] getNet] getName]_$name]
+    $branch_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $branch_net
     lappend tree_cells $copy
-    lappend report "[llength $registers] of [$gate getName]"
+    dict lappend copies [$owner getName] $name
   }
-  puts [format "clock_tree: region %s at %.0f %.0f um: %d free clock pins, %s" $name \
-    [expr {[lindex $point 0] / double($units)}] [expr {[lindex $point 1] / double($units)}] [llength $free] [join $report {, }]]
-  incr tap_index
+  foreach register $registers {
+    move_pin [lindex $register 2] $branch_net
+  }
+  lappend leaf_nets $branch_net
+}
+dict for {gate names} $copies {
+  puts "clock_tree: $gate copied into [llength $names] regions: [join $names { }]"
 }
 
-# The cloned gates now drive nothing, since each of their registers has a copy in its region.
-foreach gate $cloned_gates {
+# The gates now drive nothing, since each of their registers has a copy.
+foreach gate $gates {
   set gate_net [[$gate findITerm GCLK] getNet]
   if {[llength [$gate_net getITerms]] != 1} {
     error "clock_tree: [$gate getName] keeps loads after the copies"
@@ -413,113 +756,37 @@ foreach gate $cloned_gates {
   odb::dbNet_destroy $gate_net
 }
 
-foreach gate $gates {
-  if {$gate in $cloned_gates} {
-    continue
-  }
-  set best -1
-  set best_votes 0
-  for {set index 0} {$index < [llength $taps]} {incr index} {
-    set key [$gate getName],$index
-    if {[dict exists $gate_votes $key] && [dict get $gate_votes $key] > $best_votes} {
-      set best $index
-      set best_votes [dict get $gate_votes $key]
-    }
-  }
-  move_pin [$gate findITerm CLK] [lindex $taps $best 2]
-  lappend leaf_nets [[$gate findITerm GCLK] getNet]
-  puts "clock_tree: [$gate getName] on the tap of region [lindex $taps $best 0]"
-}
-
-# LAYERS AND PROTECTION
-# The trunk routes on met4 and met5, and repair leaves the tree's cells as they are. The runs to
-# the taps keep the clock layers of the other clock nets: held to met4 and met5 between the grid's
-# straps, they read up to a third more capacitance in sign-off's extraction than in the router's,
-# which put their taps 0.1 ns late against the estimate and failed hold at every corner.
-foreach net $tree_nets {
-  if {[string match clk_trunk* [$net getName]]} {
-    set_net_routing -layers met4-met5 [$net getName]
-  }
-}
+# PROTECTION
 global_connect
 foreach inst $tree_cells {
   set_dont_touch [get_cells [list [$inst getName]]]
 }
-puts "clock_tree: [llength $tree_cells] cells in trunk, H-tree, taps and gate copies, [llength $leaf_nets] leaf nets"
+puts "clock_tree: [llength $tree_cells] cells in trunk, runs, taps and gate copies, [llength $leaf_nets] leaf nets"
+
+# PCLK ROOT
+# pclk keeps the builder's small tree, behind a clkbuf_8 at its pin as clk has, so that the pin
+# drives one cell over a short wire and not the 500 um to the tree's own root.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_box [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
+set pclk_point [clear_of_macros [list [expr {([$pclk_box xMin] + [$pclk_box xMax]) / 2}] [expr {[$core yMax] - 10 * $units}]]]
+set pclk_sinks [$pclk_net getITerms]
+foreach iterm $pclk_sinks {
+  move_pin $iterm NULL
+}
+set pclk_tree_net [add_buffer clk_pclk_root $pclk_point $pclk_net]
+foreach iterm $pclk_sinks {
+  move_pin $iterm $pclk_tree_net
+}
+set_dont_touch [get_cells clk_pclk_root]
 
 # LEAF TREES
-set leaf_names {}
-foreach net $leaf_nets {
-  lappend leaf_names [$net getName]
-}
-lappend leaf_names [[[$block findBTerm pclk] getNet] getName]
+set leaf_names [lmap net $leaf_nets {$net getName}]
+lappend leaf_names [$pclk_tree_net getName]
 clock_tree_synthesis -clk_nets $leaf_names -root_buf $::env(NATIVE_TREE_BUFFER) -buf_list $::env(NATIVE_LEAF_BUFFERS) \
   -sink_clustering_size $::env(NATIVE_LEAF_SINKS) -max_slew $::env(NATIVE_LEAF_SLEW) -max_skew $::env(NATIVE_LEAF_SKEW) \
   -distance_between_buffers $::env(NATIVE_LEAF_DISTANCE)
 
-# BALANCE
-# The leaf trees differ in depth and the taps in distance from the root. Each branch below a tap
-# is timed at ss on the placement's estimate, and every branch that ends early by more than a
-# step gets as many clkbuf_4 in front of its first cell as steps fit, so that all end near the latest.
-estimate_parasitics -placement
-proc latest_arrival {net} {
-  set latest 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^clkbuf_} [$inst getName]]} {
-      set latest [expr {max($latest, [latest_arrival [[$inst findITerm X] getNet]])}]
-      continue
-    }
-    set pin [get_pins -quiet [list [$inst getName]/[[$iterm getMTerm] getName]]]
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set latest [expr {max($latest, $arrival)}]
-    }
-  }
-  return $latest
-}
-
-set branches {}
-foreach tap $taps {
-  foreach iterm [[lindex $tap 2] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
-    lappend branches [list $inst $iterm [latest_arrival [[$inst findITerm $output] getNet]]]
-  }
-}
-set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 2}]]
-foreach branch [lrange [lsort -real -decreasing -index 2 $branches] 0 7] {
-  puts [format "clock_tree: branch of %s ends %.3f ns at ss" [[lindex $branch 0] getName] [lindex $branch 2]]
-}
-set balance_master [$db findMaster $::env(NATIVE_BALANCE_BUFFER)]
-set padded 0
-foreach branch $branches {
-  lassign $branch inst iterm latest
-  set count [expr {int(round(($target - $latest) / $::env(NATIVE_BALANCE_STEP)))}]
-  if {$count == 0} {
-    continue
-  }
-  set net [$iterm getNet]
-  set point [centre $inst]
-  set tree_master $balance_master
-  for {set index 0} {$index < $count} {incr index} {
-    set net [add_buffer clk_balance_[$inst getName]_$index $point $net]
-    incr padded
-  }
-  set tree_master [$db findMaster $::env(NATIVE_TREE_BUFFER)]
-  move_pin $iterm $net
-}
-global_connect
-if {$padded > 0} {
-  foreach inst [lrange $tree_cells end-[expr {$padded - 1}] end] {
-    set_dont_touch [get_cells [list [$inst getName]]]
-  }
-}
-puts [format "clock_tree: branches end %.3f to %.3f ns at ss before the balance, %d balance buffers" \
-  [tcl::mathfunc::min {*}[lmap branch $branches {lindex $branch 2}]] $target $padded]
+# BRANCH TRIM
+source native/trim.tcl
+trim_levels -placement
+trim_balance -placement

@@ -67,7 +67,7 @@ $(NATIVE_DIR)/3_place.odb: $(NATIVE_DIR)/place.sha
 # DESIGNED CLOCK TREE
 native-cts: $(NATIVE_DIR)/4_cts.odb
 
-NATIVE_CTS_INPUTS = $(NATIVE_DIR)/3_place.odb native/cts.tcl native/clock_tree.tcl native/cts.mk $(NATIVE_LAYOUT_INPUTS)
+NATIVE_CTS_INPUTS = $(NATIVE_DIR)/3_place.odb native/cts.tcl native/clock_tree.tcl native/trim.tcl native/cts.mk $(NATIVE_LAYOUT_INPUTS)
 
 $(NATIVE_DIR)/cts.sha: $(NATIVE_DIR)/3_place.odb FORCE
 	$(call stamp,$(NATIVE_CTS_INPUTS))
@@ -80,7 +80,7 @@ $(NATIVE_DIR)/4_cts.odb: $(NATIVE_DIR)/cts.sha
 native-route: $(NATIVE_DIR)/5_route.odb
 
 $(NATIVE_DIR)/route.sha: $(NATIVE_DIR)/4_cts.odb FORCE
-	$(call stamp,$(subst $(FLOW_DIR)/,$(NATIVE_DIR)/,$(ROUTE_INPUTS)) native/route.tcl native/balance.tcl native/cts.mk $(NATIVE_LAYOUT_INPUTS))
+	$(call stamp,$(subst $(FLOW_DIR)/,$(NATIVE_DIR)/,$(ROUTE_INPUTS)) native/route.tcl native/trim.tcl native/cts.mk $(NATIVE_LAYOUT_INPUTS))
 
 $(NATIVE_DIR)/5_route.odb: $(NATIVE_DIR)/route.sha
 	$(NATIVE_ENV) HOLD_SLACK_MARGIN=$(NATIVE_ROUTE_HOLD_MARGIN) $(call layout,native/route.tcl,$(NATIVE_DIR)/5_route.log)
@@ -91,7 +91,7 @@ $(NATIVE_DIR)/5_route.odb: $(NATIVE_DIR)/route.sha
 native-eco: $(NATIVE_DIR)/5_eco.odb
 
 $(NATIVE_DIR)/eco.sha: $(NATIVE_DIR)/5_route.odb FORCE
-	$(call stamp,$(subst $(FLOW_DIR)/,$(NATIVE_DIR)/,$(ECO_INPUTS)) native/eco.tcl $(NATIVE_LAYOUT_INPUTS))
+	$(call stamp,$(subst $(FLOW_DIR)/,$(NATIVE_DIR)/,$(ECO_INPUTS)) native/eco.tcl native/recover.tcl $(NATIVE_LAYOUT_INPUTS))
 
 $(NATIVE_DIR)/5_eco.odb: $(NATIVE_DIR)/eco.sha
 	$(NATIVE_ENV) $(call layout,native/eco.tcl,$(NATIVE_DIR)/5_eco.log)

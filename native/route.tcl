@@ -15,8 +15,9 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $reports/5_route_congestion.rpt
-estimate_parasitics -global_routing
-source native/balance.tcl
+source native/trim.tcl
+trim_levels -global_routing
+trim_balance -global_routing
 estimate_parasitics -global_routing
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -47,7 +48,8 @@ write_def $::env(FLOW_DIR)/5_route.def
 write_verilog $::env(FLOW_DIR)/5_route.v
 
 # TIMING
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The max rules, which sign-off reads at ss. The pattern rules read the clock runs 21% low.
+extract_parasitics -ext_model_file $::env(RCX_RULES_MAX)
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 3 > $reports/5_route_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports/5_route_hold.rpt
 report_worst_slack -max -digits 3
