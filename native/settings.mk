@@ -25,7 +25,14 @@ NATIVE_ECO_ROUNDS = 3
 
 # ROUTED TOUCH-UP
 # A leaf-tree cell over the clock slew level is copied, and each end under the hold slack gets a
-# buf_1. Sign-off read some routed nets up to a tenth slower than the router's extraction.
+# buf_1. Sign-off read the first build's clock pins up to 1.23 times slower than the router's
+# extraction, and its clock-run pins 1.09 times at the median.
 export NATIVE_HOLD_BUFFER = sky130_fd_sc_hd__buf_1
-export NATIVE_CLOCK_SLEW_LIMIT = 0.45
+export NATIVE_CLOCK_SLEW_LIMIT = 0.40
+export NATIVE_GUARD_BUFFER = sky130_fd_sc_hd__buf_4
 export NATIVE_HOLD_TOUCH_SLACK = 0.05
+
+# ROUTED AREA RECOVERY
+# A cell steps down in size, and a repair buffer is taken out, only where every path through it
+# keeps this much setup slack at ss.
+export NATIVE_RECOVER_SETUP_MARGIN = 0.3
