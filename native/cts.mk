@@ -32,11 +32,11 @@ export NATIVE_LEAF_SKEW = 0.15
 export NATIVE_LEAF_DISTANCE = 500
 # A gate copy stands at its registers' centroid, or this far from its tap toward it.
 export NATIVE_GATE_REACH = 50
-# A branch that ends a level early, 0.35 to 0.45 ns at ss, gets a level at the top of its leaf
-# tree, in up to four passes. A level buffer is the smallest clock buffer whose loads see at most
-# 0.35 ns of slew at ss, since most of the levels are in small trees and every one of them toggles.
+# A branch that ends a level early, 0.35 to 0.45 ns at ss, gets a level of clkbuf_8 at the top of
+# its leaf tree, in up to four passes. Levels of clkbuf_2 grown for slew drew 4.1 mW against 8.7 mW,
+# but that layout read 0.086 ns short on sense inputs in sign-off, so the list keeps clkbuf_8 alone.
 # A branch then gets one trim buffer at most, where it still ends this much before the latest.
-export NATIVE_LEVEL_BUFFERS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+export NATIVE_LEVEL_BUFFERS = sky130_fd_sc_hd__clkbuf_8
 export NATIVE_LEVEL_SLEW = 0.35
 export NATIVE_LEVEL_STEP = 0.4
 export NATIVE_LEVEL_PASSES = 4
