@@ -76,30 +76,33 @@ pclk   tt      0.778  0.886  0.957  0.096       0.046       23.05     0.731, 0.8
 pclk   ff      0.508  0.582  0.627  0.065       0.029       21.49     0.477, 0.539
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 
-The native layout of release 1.1, from ``make native-clock-tree-paths`` with the scaled rules
-(commit 356265d). Its tree is built from the floorplan, with every clock gate copied once a region
-and the branches padded to the latest one, which is the south-east end of the south row, 4.6 mm of
-wire from the pin. Its ``clk`` insertion is 0.4 to 0.5 ns earlier than the ECO layout's at ss, and
-its port registers spread wider. It is not signed off (see the README), so the ECO layout stays the
-one to integrate. A chip that integrates the native layout must balance its tree again against
-these figures, because every port budget counts from the mean arrival.
+The native layout of release 1.1, second build, from ``make native-clock-tree-paths`` with the
+scaled rules (commit ac39b7d). Its tree reaches every tap through the same buffers from the pin,
+and its leaf trees are balanced by levels and one trim buffer a branch. The latest registers are
+the band's, and the south-east taps lie 4.6 mm of wire from the pin. At ss its mean ``clk`` arrival
+is 0.12 ns and its latest 0.47 ns earlier than the ECO layout's, and its port registers lie within
+0.25 ns of their mean in sign-off. It is not signed off (see the README), so the ECO layout stays the one to
+integrate. A chip that integrates the native layout must balance its tree again against these
+figures, because every port budget counts from the mean arrival.
 
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
-Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
-                                    registers   registers             max
+Clock  Corner  Min    Mean   Max    Skew, all   Port        Pin (fF)  Model min,
+                                    registers   spread                max
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
-clk    ss      6.585  7.470  8.410  1.132       0.973       8.16      6.609, 7.773
-clk    tt      3.576  4.012  4.492  0.539       0.461       7.66      3.533, 4.113
-clk    ff      2.309  2.609  2.916  0.364       0.322       7.35      2.289, 2.674
-pclk   ss      1.383  1.476  1.571  0.042       0.029       93.09     0.975, 1.017
-pclk   tt      0.741  0.803  0.847  0.028       0.008       85.70     0.523, 0.556
-pclk   ff      0.479  0.525  0.553  0.024       0.009       80.18     0.342, 0.371
+clk    ss      6.500  7.779  8.489  1.304       0.494       8.48      5.752, 7.730
+clk    tt      3.536  4.235  4.600  0.692       0.274       7.94      3.115, 4.128
+clk    ff      2.298  2.750  2.984  0.444       0.187       7.60      2.037, 2.692
+pclk   ss      1.595  1.817  1.920  0.157       0.141       8.00      1.648, 1.805
+pclk   tt      0.861  0.990  1.044  0.093       0.084       7.50      0.877, 0.972
+pclk   ff      0.560  0.650  0.687  0.068       0.062       7.22      0.570, 0.639
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 
-Mode ``shift`` gives the same figures. The ``pclk`` pin of the native layout sees 80 to 93 fF, most
-of it the wire to its root buffer, and its model paths read about 0.4 ns less than the registers'
-arrival at ss. We have not traced that difference, so a chip that integrates the native layout
-should time ``pclk`` flat against the SPEF rather than through the model.
+Mode ``shift`` gives the same figures. The model columns place each timing model behind the driving
+cell of the functional constraints and read its clock tree paths at that driver's slew, which is how
+the chip's timer sees them. ``pclk`` now starts at a clkbuf_8 at its pin, so the pin sees 8 fF, and
+the models' ``pclk`` paths fall inside the registers' spread at every corner. The first build's
+models read 0.4 ns under the registers because its ``pclk`` pin drove 103 fF of wire to a root
+buffer 496 um away, which the functional driving cell pays and a model at its pin does not.
 
 The timing models (``bormio_cmp_CORNER.lib``) carry the trees as clock tree paths. Their figures are
 in the run record of the clock tree (runs/clock_tree.rst). The insertion comes from the distance

@@ -44,10 +44,21 @@ native, flow            356265d  routed      -0.093      -0.093    +0.004     0 
 native, flow            356265d  routed ECO  +0.098      0         +0.050     0         0         4.874
 sign-off, native        356265d  routed ECO  +0.064      n/a       +0.033     n/a       0         4.817
 release, native         cee874b  routed ECO  +0.064      n/a       +0.033     n/a       0         4.817
+native 2, attempt 1     none     routed ECO  +0.066      0         +0.054     0         0         4.871
+native 2, attempt 2     none     routed ECO  +0.025      0         +0.051     0         0         4.858
+native 2, no levels     none     routed ECO  +0.059      0         +0.048     0         0         4.819
+sign-off, slack         none     routed ECO  -0.006      n/a       +0.023     n/a       n/a       n/a
+native 2, small levels  none     routed ECO  +0.097      0         +0.051     0         0         4.786
+sign-off, slack         none     routed ECO  -0.086      n/a       +0.014     n/a       n/a       n/a
+native 2, flow          ac39b7d  placement   +0.525      0         n/a        n/a       n/a       4.810
+native 2, flow          ac39b7d  clock tree  +0.320      0         +0.057     n/a       n/a       4.843
+native 2, flow          ac39b7d  routed      +0.093      0         +0.050     0         0         n/a
+native 2, flow          ac39b7d  routed ECO  +0.103      0         +0.051     0         0         4.790
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
-356265d that were not committed. runs/native.rst describes each of them.
+356265d that were not committed, and the rows of the second native build (native 2) between
+commits f04fee4 and ac39b7d. runs/native.rst and runs/native2.rst describe each of them.
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
 placement's setup repair from commit cea2d57 on, with ideal clocks; before it, and at 8b88e62, it

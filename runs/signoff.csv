@@ -39,17 +39,17 @@ bormio_cmp_native,bench_cycles,26238
 bormio_cmp_native,bench_display_latency_cycles,12
 bormio_cmp_native,bench_display_pixels_per_cycle,1
 bormio_cmp_native,bench_reencode_cycles_per_block,3
-bormio_cmp_native,cell_area_um2,1.59063e+06
+bormio_cmp_native,cell_area_um2,1.50666e+06
 bormio_cmp_native,core_area_um2,6.65002e+06
 bormio_cmp_native,die_area_um2,6.75713e+06
 bormio_cmp_native,die_aspect,1.5
-bormio_cmp_native,excepted_endpoints,1496
+bormio_cmp_native,excepted_endpoints,1498
 bormio_cmp_native,exceptions,13
-bormio_cmp_native,hold_slack_ns,0.032521
+bormio_cmp_native,hold_slack_ns,0.036215
 bormio_cmp_native,max_delays_ns,30
 bormio_cmp_native,period_ns,10
-bormio_cmp_native,power_mw,192.878
-bormio_cmp_native,setup_slack_ns,0.064442
+bormio_cmp_native,power_mw,194.966
+bormio_cmp_native,setup_slack_ns,0.117382
 bormio_cmp_native,synth_cells,93314
-bormio_cmp_native,timed_endpoints,121016
-bormio_cmp_native,wire_length_um,6.73356e+06
+bormio_cmp_native,timed_endpoints,121005
+bormio_cmp_native,wire_length_um,6.78068e+06
