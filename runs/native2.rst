@@ -233,6 +233,21 @@ Total                   1,590,473              1,506,459
 Sign-off's cell area    1,590,628              1,506,700
 ======================  =====================  =====================
 
+By stage, in the same accounting:
+
+=================================  ===============  ===============
+Stage                              First build      Second build
+=================================  ===============  ===============
+Placed                             1,526,871        1,526,871
+Clock tree                         1,559,376        1,559,299
+Routed                             1,590,414        1,589,006
+Routed ECO, before the recovery    1,590,628        about 1,590,000
+Final                              1,590,628        1,506,656
+=================================  ===============  ===============
+
+The recovery's own count includes the taps, so its figure before it (1,645,967 um2) is given here
+less the 55,952 um2 of taps that separate its final count from sign-off's.
+
 The routed recovery is the lever. In the routed ECO it stepped 21,743 cells down in size and took
 out 4,723 repair buffers with 0.3 ns of setup margin, and routed 45,231 nets again: 83,556 um2 by
 its own count (1,645,967 to 1,562,411 um2 with taps), with 95 pins left over the slew margin and 22
@@ -382,6 +397,10 @@ Not run or not checked
 
 - No ``--release`` run was made on the second build, since its power goal and the clock-tree aims
   stay open.
+- ``make signoff`` over all three configurations was not run: it rebuilds and signs off every
+  layout, about three and a half hours here. The native configuration's whole run above, the
+  project's scripts on its layout, and ``make`` and ``make kit-eco`` with their release 1.0 digests
+  were run instead; the frozen and ECO layouts are unchanged since their own whole runs.
 - The variants 3a and 3b were judged with sign-off's ``--only power,slack,electrical,clocks`` and
   not with a whole run. The cause of the 0.086 ns that sign-off read below the router on 3b's
   sense-input ends was not traced.
