@@ -363,8 +363,10 @@ where the worst is 139.6 ps.
 Continuous integration
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A clean clone of commit 1f0daf1 ran ``.ci/run`` beside the sign-off run; its result is in the
-closing lines of this section once it ends.
+A clean clone of commit 1f0daf1 passed ``.ci/run`` with an empty HOME: 20 steps passed and none
+failed, in 31 minutes, the last part of it beside the sign-off run. Its native placement gave the
+same DEF digest as ours (097bed7d...), the digest of the first build's placement, since synthesis
+and placement did not change. Later commits change only documents and records.
 
 Before and after
 ----------------
