@@ -95,6 +95,12 @@ module bormio_cmp #(
 
   // REGISTERS AND APB
 
+`ifdef CMP_FRAME_EVENT
+  localparam int EVENTS = 9;
+`else
+  localparam int EVENTS = 8;
+`endif
+
   logic         bus_valid;
   logic         bus_write;
   logic [11:2]  bus_addr;
@@ -118,7 +124,7 @@ module bormio_cmp #(
   logic         draining;
   logic [8:0]   strip_shown;
   logic [7:0]   blocks_done;
-  logic [7:0]   event_set;
+  logic [EVENTS-1:0] event_set;
   logic         cfg_grid_en;
   logic         cfg_grid_we;
   logic         cfg_grid_sel;
@@ -156,7 +162,8 @@ module bormio_cmp #(
   );
 
   cmp_regs #(
-    .K (K)
+    .K      (K),
+    .EVENTS (EVENTS)
   ) u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -872,7 +879,15 @@ module bormio_cmp #(
 
   // EVENTS
 
+`ifdef CMP_FRAME_EVENT
+  logic frame_start;
+
+  assign frame_start = pixel_valid && pixel_sof && disp_en;
+  assign event_set   = {frame_start, job_done, renc_wr_error, renc_rd_error, sense_error,
+                        stray_beat, sync_error, fetch_error, underrun};
+`else
   assign event_set = {job_done, renc_wr_error, renc_rd_error, sense_error,
                       stray_beat, sync_error, fetch_error, underrun};
+`endif
 
 endmodule

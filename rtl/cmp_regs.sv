@@ -1,6 +1,7 @@
 // Control and status registers, map bases, job, events and the base-grid window.
 module cmp_regs #(
-  parameter int K = 4
+  parameter int K = 4,
+  parameter int EVENTS = 8                   // 9 with FRAME_START
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -28,7 +29,7 @@ module cmp_regs #(
   input  logic         draining,
   input  logic [8:0]   strip_shown,
   input  logic [7:0]   blocks_done,
-  input  logic [7:0]   event_set,
+  input  logic [EVENTS-1:0] event_set,
   output logic         irq,
   output logic         grid_en,
   output logic         grid_we,
@@ -45,8 +46,8 @@ module cmp_regs #(
 
   logic         disp_en_q;
   logic         renc_en_q;
-  logic [7:0]   events_q;
-  logic [7:0]   irq_en_q;
+  logic [EVENTS-1:0] events_q;
+  logic [EVENTS-1:0] irq_en_q;
   logic [2:0]   job_map_q;
   logic [8:0]   job_strip_q;
   logic [8:0]   job_weight_q;
@@ -117,8 +118,8 @@ module cmp_regs #(
       10'd0:   register_data = {30'h0, renc_en_q, disp_en_q};
       10'd1:   register_data = {26'h0, draining, job_busy, sense_busy, comp_active, renc_idle,
                                 disp_idle};
-      10'd2:   register_data = {24'h0, events_q};
-      10'd3:   register_data = {24'h0, irq_en_q};
+      10'd2:   register_data = 32'(events_q);
+      10'd3:   register_data = 32'(irq_en_q);
       10'd4:   register_data = {7'h0, job_weight_q, 3'h0, job_strip_q, 1'b0, job_map_q};
       10'd6:   register_data = {7'h0, strip_shown, 8'h0, blocks_done};
       10'd7:   register_data = ID_VALUE;
@@ -137,8 +138,8 @@ module cmp_regs #(
     if (!rst_n) begin
       disp_en_q       <= 1'b0;
       renc_en_q       <= 1'b0;
-      events_q        <= 8'h00;
-      irq_en_q        <= 8'hFF;
+      events_q        <= '0;
+      irq_en_q        <= EVENTS'(8'hFF);
       job_map_q       <= 3'd0;
       job_strip_q     <= 9'd0;
       job_weight_q    <= 9'd0;
@@ -159,10 +160,10 @@ module cmp_regs #(
       end
 
       // an event in the cycle of its clearing write wins
-      events_q <= (events_q & ~({8{write && is_events}} & bus_wdata[7:0])) | event_set;
+      events_q <= (events_q & ~({EVENTS{write && is_events}} & bus_wdata[EVENTS-1:0])) | event_set;
 
       if (write && is_irq_en) begin
-        irq_en_q <= bus_wdata[7:0];
+        irq_en_q <= bus_wdata[EVENTS-1:0];
       end
 
       if (write && is_job && job_in_range) begin
