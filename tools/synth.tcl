@@ -45,6 +45,12 @@ foreach line [split [read $list_channel] "\n"] {
   lappend rtl_files $line
 }
 close $list_channel
+# A revision of the design names its defines here.
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top $top {*}$rtl_files
 link_design $top
 
