@@ -130,6 +130,11 @@ Address         Name      Access  Reset
 0x800 - 0xBFC   GRID1     RW      SRAM, gain points, word (paddr >> 2) & 255
 ==============  ========  ======  ===================================================
 
+Release 1.2, the metal revision, adds the frame-start event as EVENTS bit 8 and its enable as
+IRQ_EN bit 8. It is built from the same RTL with ``CMP_FRAME_EVENT`` defined. In releases 1.0 and
+1.1, bit 8 of both registers reads 0 and ignores writes. Rows marked (1.2) hold only for the metal
+revision.
+
 CTRL
 ~~~~
 
@@ -176,12 +181,20 @@ Bit   Name         Set by
 5     RENC_RD_ERR  RRESP other than OKAY on an old-code read
 6     RENC_WR_ERR  BRESP other than OKAY
 7     JOB_DONE     a job ended normally, after its last write response
+8     FRAME_START  (1.2) a pixel with pix_sof taken while CTRL.DISP_EN is set
 ====  ===========  ================================================================
 
 IRQ_EN
 ~~~~~~
 
-Bits 7:0 enable the EVENTS bits of the same number onto ``irq``.
+Bits 7:0 enable the EVENTS bits of the same number onto ``irq``. In release 1.2, bit 8 enables
+FRAME_START. It resets to 0, so IRQ_EN still resets to 0x0000_00FF.
+
+ID reads the same in both revisions. Software recognises the metal revision by writing 1 to IRQ_EN
+bit 8 and reading it back, which returns 1 on release 1.2 and 0 on releases 1.0 and 1.1. The probe
+is made after ``rst_n`` and before DISP_EN is first set, while FRAME_START is still clear, to avoid
+raising ``irq``. Software written for release 1.0 must write 0 to IRQ_EN bits 31:8, because a 1 in
+bit 8 gives an interrupt every frame on release 1.2.
 
 JOB
 ~~~
@@ -231,6 +244,121 @@ return the stored word. Writes are taken only while STATUS.DISP_IDLE and STATUS.
 set. Otherwise they end with PSLVERR and change nothing. The grid SRAMs are not initialised: software
 writes all 256 words of both before it first sets DISP_EN or arms a job.
 
+Frame start and map changes
+---------------------------
+
+In release 1.0, software polls to pace its per-frame work, which is arming re-encode jobs in step
+with the sensing front end, reading PROGRESS and changing map bases. FRAME_START lets it take an
+interrupt at the first pixel of each frame instead. The event is new in release 1.2. The sampling of MAP_BASE
+and the fetch schedule below are the same in both releases.
+
+Frame-start event
+~~~~~~~~~~~~~~~~~
+
+We count ``clk`` edges from edge 0, the rising edge that samples a pixel with ``pix_valid`` and
+``pix_sof`` at the port. EVENTS.FRAME_START is set at edge 1, and ``irq`` rises at edge 2 if IRQ_EN
+bit 8 is set. The event takes CTRL.DISP_EN as it stands between edges 0 and 1. It is set for every
+such pixel, whether or not the display path compensates it and whether or not ``pix_sol`` comes
+with it.
+
+When the display path compensates the pixel, the same pixel starts the load of strip 1. The first
+read of that load (burst 0 of map 0) has ARVALID from edge 2 at the earliest, one edge after the
+event can be read. Strip 0 of the frame was loaded during strip 269 of the previous frame, and is
+complete before the event unless UNDERRUN is set with it. When the pixel is not compensated,
+FRAME_START is set but no load of strip 1 starts. This is the case while strip 0 is still loading
+after an enable or a sync error, and for a ``pix_sof`` out of place, which sets SYNC_ERR in the
+same cycle.
+
+Map bases and the fetch schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fetcher takes MAP_BASE afresh for each burst. A fetch burst whose ARVALID rises at edge A
+carries the base that the register held from edge A - 2. A write that reaches the register at edge
+W is therefore used by every burst of that map whose ARVALID rises at edge W + 2 or later,
+including a request still waiting for the read address channel. A burst already requested keeps
+its address. The eight bursts of one strip of one map can thus come from two bases.
+
+An APB write reaches its register at the fourth rising edge of ``clk`` after the rising edge of
+``pclk`` that launches it, or at the fifth when the request's synchronizer misses the first. The
+bridge launches a write at the end of its setup phase, unless the acknowledge of the previous
+access has not yet returned low. The write is in the register before its ``apb_pready``.
+
+The load of a strip reads burst 0 of maps 0 to 5, then burst 1 of maps 0 to 5, and so on to burst
+7, 48 bursts in all. Bursts 0 to 6 are 16 beats and burst 7 is 8 beats. The AXI master takes a
+fetch request at most every second cycle, because its ARVALID register must empty first. The
+fetcher has four burst buffers, and burst i + 4 waits for the buffer of burst i. That buffer is free
+2n + 3 cycles after the first of its n beats, since it drains into the strip store at one 32-bit
+word a cycle.
+
+The table below holds with ARREADY high, the beats of each burst back to back, and no re-encoder
+reads. L is the number of rising edges from a burst's AR handshake to its first R beat, which the
+system sets.
+
+==============================  ==========================================
+Read of the strip 1 load        ARVALID rises at edge
+==============================  ==========================================
+Burst 0 of maps 0 to 3          2, 4, 6 and 8
+Burst 0 of map 4                L + 38
+Burst 0 of map 5                L + 54
+Burst 7 of map 5, the last (E)  max(L + 702, 2 L + 682, 11 L + 430)
+==============================  ==========================================
+
+Bursts 0 to 3 are paced by the master alone, and from burst 4 on each burst waits for a buffer. For
+L up to 20 the read data channel then carries one 16-beat burst every 16 cycles without a gap,
+which gives the L + 702 term. Above 20 the data channel idles before the last short bursts (the
+2 L term), and above 28 the four buffers no longer cover the latency (the 11 L term). Re-encoder
+reads take every second request slot while the fetch is not urgent, and they and any ARREADY wait
+make the load later. The load never runs past the first pixel of strip 1, where an unfinished load
+sets UNDERRUN and its rest is dropped.
+
+The table below gives which strips of frame n read a MAP_BASE write, with edges counted from the
+FRAME_START of frame n. A0 is the edge in the first table for burst 0 of the written map. P is the
+edge that samples the first pixel of row 4, which is at least 3840 (four lines of 960 pixels at one
+a cycle).
+
+========================  ================================================================
+Write reaches MAP_BASE    Frame n reads the new base in
+========================  ================================================================
+W <= A0 - 2               strips 1 to 269
+A0 - 2 < W < E - 1        strips 2 to 269, and the bursts of strip 1 whose ARVALID rises at
+                          edge W + 2 or later
+E - 1 <= W <= P           strips 2 to 269
+========================  ================================================================
+
+In every row strip 0 of frame n keeps the old base, and frame n + 1 reads the new base throughout.
+A write after edge P meets the load of strip 2 in the same way, and in general a write during
+strip s meets the load of strip s + 1.
+
+The event alone therefore does not place a map change on a frame boundary. Strip 0 of a frame is
+read before its FRAME_START. A write made in answer to the event can't reach the register before
+edge 5, which is already past A0 - 2 for maps 0 to 3, and in practice lands well after it. Frame n
+then shows strip 0 from the old base, strip 1 from the old base or from both, and the rest from
+the new one.
+
+Changing maps between frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a clean change between frames n and n + 1, each write must land after the last burst of the
+strip 269 load of frame n, which starts at the first pixel of strip 268, and no later than the edge
+that samples the first pixel of strip 269, where the strip 0 load of frame n + 1 starts. The window
+lies in strip 268 and is at least 3841 - E cycles long. Software uses it as follows, with no
+re-encoder job running (STATUS.RENC_IDLE set) from the start of strip 268 until the writes are done,
+so that the loads keep to the schedule above:
+
+- After FRAME_START, wait until PROGRESS bits 24:16 read 268.
+- Wait E more edges of ``clk``, then write the MAP_BASE registers.
+- Read PROGRESS again once the last write has ended. If bits 24:16 still read 268, every write
+  landed before the strip 0 load of frame n + 1 began.
+
+If the second read returns any other strip, strip 0 of frame n + 1 may hold bursts from both bases,
+and software restarts the display side. A restart places a change on a frame boundary at any time.
+Software clears CTRL.DISP_EN, waits for STATUS.DISP_IDLE, writes the bases and sets CTRL.DISP_EN.
+The fetcher loads strip 0 from the new bases, and compensation resumes at the first ``pix_sof``
+after that load. Pixels in between pass uncompensated.
+
+The edges above are derived from the RTL. No test of the bench covers FRAME_START or these bounds
+yet.
+
 Where requests meet
 -------------------
 
@@ -253,7 +381,23 @@ ARM while the previous job writes back            Taken. The new job starts once
 ABORT in the cycle that a job ends                Order is free: JOB_DONE is set or not, and
                                                   RENC_IDLE follows.
 Event in the cycle of its clearing write          The bit stays set.
+FRAME_START with its clearing write (1.2)         The bit stays set when both fall in one
+                                                  cycle.
+FRAME_START with an IRQ_EN write (1.2)            When they fall in one cycle, EVENTS and IRQ_EN
+                                                  change at edge 1, and ``irq`` rises at edge 2
+                                                  if bit 8 was written 1.
+IRQ_EN bit 8 set while FRAME_START is set (1.2)   ``irq`` rises one edge after the write reaches
+                                                  the register.
+FRAME_START with another event (1.2)              Both bits are set. UNDERRUN can come with it at
+                                                  strip 0, and SYNC_ERR for a ``pix_sof`` out of
+                                                  place, after which no strip 1 load starts.
+``pix_sof`` in the cycle of a CTRL write (1.2)    FRAME_START follows DISP_EN as it was before
+                                                  the write.
 MAP_BASE write while a strip loads                Order is free among the bursts not yet issued.
+MAP_BASE write against a fetch burst in flight    The burst keeps its address. Bursts of that map
+                                                  whose ARVALID rises two edges after the write
+                                                  lands, or later, use the new base. Each burst
+                                                  is read whole from one base.
 rst_n during an APB transfer                      PSLVERR. The access happens once before the
                                                   reset, or not at all.
 presetn during an APB transfer                    The transfer is abandoned. The access happens
