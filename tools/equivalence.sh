@@ -43,13 +43,18 @@ else
 fi
 
 # REFERENCE
+# A design revision's defines reach the reference's RTL.
+defines=()
+for define in ${EQUIVALENCE_DEFINES:-}; do
+  defines+=(-D "$define")
+done
 libraries=("$LIB_SLOW" $SRAM_LIBS)
 lib_options=()
 for library in "${libraries[@]}"; do
   lib_options+=(--lib "$library")
 done
 gatesyn ref --top "$top" "${lib_options[@]}" "${remove_port[@]}" --threads "$threads" \
-  -o "$work/in/ref.v" --findings "$work/in/ref.findings" "$@" > "$work/ref.log" 2>&1
+  -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${defines[@]}" "$@" > "$work/ref.log" 2>&1
 
 # JOB
 liberty=$(printf "'%s', " "${libraries[@]}")
