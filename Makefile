@@ -11,6 +11,7 @@ include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
 include eco/kit_setup.mk eco/kit_eco.mk
 include native/native.mk
+include spare/spare.mk metal/metal.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
@@ -343,6 +344,10 @@ SIGNOFF_FLAGS ?= --record
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
 
+# The metal revision's design file, whose RTL and bench have the frame event.
+signoff-function-metal:
+	signoff run signoff/bormio_cmp_metal.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function_metal
+
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
@@ -382,4 +387,4 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-floorplan-negative check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-early signoff model-test ci
+.PHONY: check-floorplan-negative check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-function-metal signoff-early signoff model-test ci
