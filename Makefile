@@ -12,6 +12,7 @@ include $(wildcard flow/settings/*.mk)
 include eco/kit_setup.mk eco/kit_eco.mk
 include native/native.mk
 include spare/spare.mk metal/metal.mk
+include tests/bench_revision.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:

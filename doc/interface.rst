@@ -356,8 +356,9 @@ Software clears CTRL.DISP_EN, waits for STATUS.DISP_IDLE, writes the bases and s
 The fetcher loads strip 0 from the new bases, and compensation resumes at the first ``pix_sof``
 after that load. Pixels in between pass uncompensated.
 
-The edges above are derived from the RTL. No test of the bench covers FRAME_START or these bounds
-yet.
+The edges above are derived from the RTL. The bench's ``frame_event`` run checks when FRAME_START
+and ``irq`` rise and what a clearing write in each nearby cycle leaves. No bench test covers the
+map-base bounds.
 
 Where requests meet
 -------------------
