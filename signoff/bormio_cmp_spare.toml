@@ -33,8 +33,58 @@ rcx = "build/kit_eco/rules.openrcx.sky130A.min.kit_eco.calibre"
 [frozen]
 start = "build/kit_eco/3_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
-except = ["spare_*", "FILLER_*"]
-reason = "spare cells and their ties, placed on fill sites, with each spare scan flop stitched into a chain ahead of an existing flop; fill is taken off under the spares and put back around them"
+# The registers below are the spare flops' chain neighbours, whose scan input now comes from a
+# spare. spare/frozen_except.py writes the list from the islands table, and make spare-checks
+# fails when it is stale.
+except = [
+    "spare_*", "u_apb_bridge.ack_q", "u_apb_bridge.address_q[2]", "u_apb_bridge.alive_q",
+    "u_apb_bridge.bus_wdata_q[23]", "u_apb_bridge.prdata_q[20]", "u_apb_bridge.write_data_q[26]",
+    "u_apb_bridge.write_data_q[4]", "u_base_grid_0.dout0_q[0]", "u_base_grid_0.dout0_q[30]",
+    "u_decode_0.coef0[5]", "u_decode_0.coef2[1]", "u_decode_0.coef3[0]", "u_decode_0.residual[2]",
+    "u_decode_0.step_high[9]", "u_decode_0.sum_cols[15]", "u_decode_1.coef2[9]",
+    "u_decode_3.residual[16]", "u_decode_5.h_product[13]", "u_decode_5.step_high[5]",
+    "u_drive_0.drive[0]", "u_drive_0.scaled[2]", "u_drive_0.threshold_8[6]",
+    "u_drive_1.threshold_9[11]", "u_reencode.blended[161]", "u_reencode.blended[213]",
+    "u_reencode.block_base[27]", "u_reencode.buffer_free", "u_reencode.codes[1095]",
+    "u_reencode.codes[1106]", "u_reencode.codes[1296]", "u_reencode.codes[1313]",
+    "u_reencode.codes[1427]", "u_reencode.codes[71]", "u_reencode.codes[82]",
+    "u_reencode.decoded[12]", "u_reencode.decoded_9[36]", "u_reencode.decoded_9[66]",
+    "u_reencode.drop[128]", "u_reencode.far_sum[79]",
+    "u_reencode.g_candidate[0].u_candidate.distance_q[36]",
+    "u_reencode.g_candidate[0].u_candidate.distance_q[72]",
+    "u_reencode.g_candidate[0].u_candidate.inverse_q[244]",
+    "u_reencode.g_candidate[0].u_candidate.partial_q[157]",
+    "u_reencode.g_candidate[0].u_candidate.square_q[167]",
+    "u_reencode.g_candidate[0].u_candidate.square_q[397]",
+    "u_reencode.g_candidate[1].u_candidate.distance_q[107]",
+    "u_reencode.g_candidate[1].u_candidate.inverse_q[181]",
+    "u_reencode.g_candidate[1].u_candidate.inverse_q[35]",
+    "u_reencode.g_candidate[1].u_candidate.partial_q[48]",
+    "u_reencode.g_candidate[1].u_candidate.square_q[361]",
+    "u_reencode.g_candidate[1].u_candidate.square_q[645]",
+    "u_reencode.g_candidate[2].u_candidate.code_square[15]",
+    "u_reencode.g_candidate[2].u_candidate.inverse_q[236]",
+    "u_reencode.g_candidate[2].u_candidate.pair_q[25]",
+    "u_reencode.g_candidate[2].u_candidate.partial_q[146]",
+    "u_reencode.g_candidate[2].u_candidate.square_q[114]", "u_reencode.half_block[22]",
+    "u_reencode.middle_residual[150]", "u_reencode.partial[11]", "u_reencode.point[16]",
+    "u_reencode.point_drop[12]", "u_reencode.slope[57]", "u_reencode.staged_base[19]",
+    "u_reencode.vertical_low[57]", "u_reencode.weight_y[10]", "u_reencode.write_sent[3]",
+    "u_regs.grid_addr_q[0]", "u_regs.grid_data_q[28]", "u_regs.grid_data_q[2]",
+    "u_regs.grid_data_q[9]", "u_regs.grid_en_q", "u_regs.grid_wdata_q[8]", "u_regs.irq_q",
+    "u_regs.map_base_q[107]", "u_regs.map_base_q[120]", "u_regs.map_base_q[51]",
+    "u_regs.map_base_q[91]", "u_sense_buf.u_sense_buffer_1.dout1_q[0]",
+    "u_sense_buf.u_sense_buffer_1.dout1_q[16]", "u_sense_buf.u_sense_buffer_1.dout1_q[30]",
+    "u_sense_buf.u_sense_buffer_3.dout1_q[0]", "u_sense_buf.u_sense_buffer_3.dout1_q[16]",
+    "u_sense_buf.u_sense_buffer_3.dout1_q[30]", "u_strip_fetch.buffer_data[0][240]",
+    "u_strip_fetch.buffer_data[0][304]", "u_strip_fetch.buffer_data[0][849]",
+    "u_strip_fetch.buffer_data[1][538]", "u_strip_fetch.buffer_data[1][969]",
+    "u_strip_fetch.buffer_data[3][644]", "u_strip_fetch.store_data[140]",
+    "u_strip_fetch.store_data[61]", "u_strip_fetch.strip[0]", "u_strip_store_1.dout1_q[12]",
+    "u_strip_store_1.dout1_q[28]", "u_strip_store_3.dout1_q[11]", "u_strip_store_3.dout1_q[28]",
+    "u_strip_store_5.dout1_q[0]", "u_strip_store_5.dout1_q[11]", "u_strip_store_5.dout1_q[27]"
+]
+reason = "spare cells and their ties, placed on fill sites, with each spare scan flop stitched into a chain ahead of an existing flop, whose scan input it now drives"
 
 # MACROS
 

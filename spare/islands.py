@@ -56,8 +56,10 @@ def arguments():
     parser.add_argument("--slew-per-ff", type=float, default=0.0016, help="ns of leaf slew a fF")
     parser.add_argument("--wire-ff-per-um", type=float, default=0.2)
     parser.add_argument("--setup-margin", type=float, default=0.4, help="ns, least slack at the scan source")
-    parser.add_argument("--flop-reach", type=float, default=130.0,
-                        help="um, island to its chain neighbour, the scan flop's reach at 0.45 ns on met3")
+    parser.add_argument("--flop-reach", type=float, default=90.0,
+                        help="um, spare flop to its chain neighbour and scan source, within its reach of 133 um on met3")
+    parser.add_argument("--data-slew", type=float, default=0.3, help="ns at ss, most at the scan source before")
+    parser.add_argument("--enable-slew", type=float, default=0.35, help="ns at ss, most at the scan enable before")
     parser.add_argument("--timing", help="cache of the slews and slacks, kept for the same layout")
     return parser.parse_args()
 
@@ -94,25 +96,36 @@ def clock_pin_slews(session):
     return slews
 
 
-def pin_slacks(session, pins):
+def pin_timing(session, pins):
+    """Setup slack and slew at ss of each pin, the worst over the loaded scenes."""
     names = " ".join("{" + pin + "}" for pin in pins)
     text = session.capture(f"set index 0\nforeach pin [list {names}] {{\n"
-                           "  puts \"slack $index [get_property [sta::find_pin $pin] slack_max]\"\n"
+                           "  set found [sta::find_pin $pin]\n"
+                           "  puts \"pin $index [get_property $found slack_max] [get_property $found slew_max]\"\n"
                            "  incr index\n"
                            "}")
-    slacks = {}
+    found = {}
     for line in text.splitlines():
         parts = line.split()
-        if len(parts) == 3 and parts[0] == "slack":
-            value = parts[2]
-            slacks[pins[int(parts[1])]] = 1e9 if value in ("INF", "-INF") else float(value)
-    missing = [pin for pin in pins if pin not in slacks]
+        if len(parts) == 4 and parts[0] == "pin":
+            slack = 1e9 if parts[2] in ("INF", "-INF") else float(parts[2])
+            found[pins[int(parts[1])]] = (slack, float(parts[3]))
+    missing = [pin for pin in pins if pin not in found]
     if missing:
-        raise ToolError(f"no setup slack for {len(missing)} pins, first {missing[0]}")
-    return slacks
+        raise ToolError(f"no setup slack or slew for {len(missing)} pins, first {missing[0]}")
+    return found
 
 
 # GEOMETRY
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def weak(cell):
+    """A drive-1 buffer or gate; registers and latches keep their scan output."""
+    return re.search(r"_1$", cell) is not None and not SCAN_FLOP.search(cell) and not LATCH.search(cell)
+
 
 def centre(inst, units):
     box = inst.getBBox()
@@ -286,7 +299,7 @@ def cached_timing(options):
     if options.timing and os.path.isfile(options.timing):
         with open(options.timing) as cache:
             kept = json.load(cache)
-        if kept.get("layout") == digest:
+        if kept.get("layout") == digest and "drivers" in kept:
             return digest, kept
     return digest, None
 
@@ -371,16 +384,22 @@ def main():
         clock = inst.findITerm("CLK").getNet()
         if scan is None or clock is None:
             continue
+        enable = inst.findITerm("SCE").getNet()
         source = [iterm for iterm in scan.getITerms() if iterm.isOutputSignal()]
-        if not source:
+        enable_source = [iterm for iterm in enable.getITerms() if iterm.isOutputSignal()] if enable else []
+        if not source or not enable_source:
             continue
-        driver = source[0]
+        driver, enable_driver = source[0], enable_source[0]
         candidates.append({"flop": name, "chain": chain, "point": centre(inst, units), "leaf": clock.getName(),
-                           "driver": f"{driver.getInst().getName()}/{driver.getMTerm().getName()}"})
-    slacks = kept["slacks"] if kept else pin_slacks(session, sorted({candidate["driver"] for candidate in candidates}))
+                           "driver": f"{driver.getInst().getName()}/{driver.getMTerm().getName()}",
+                           "driver_cell": driver.getInst().getMaster().getName(),
+                           "driver_point": centre(driver.getInst(), units),
+                           "enable": f"{enable_driver.getInst().getName()}/{enable_driver.getMTerm().getName()}"})
+    pins = sorted({candidate[key] for candidate in candidates for key in ("driver", "enable")})
+    drivers = kept["drivers"] if kept else pin_timing(session, pins)
     if options.timing and kept is None:
         with open(options.timing, "w") as cache_file:
-            json.dump({"layout": digest, "slews": slews, "slacks": slacks}, cache_file)
+            json.dump({"layout": digest, "slews": slews, "drivers": drivers}, cache_file)
 
     flops = [cell for _, _, _, cells in placements for cell in cells if cell[0] == "sdfrtp_1"]
     added = collections.Counter()
@@ -390,13 +409,19 @@ def main():
     links = {}
     lonely = set()
     pin_ff = float(os.environ.get("SPARE_CLOCK_PIN_FF", "1.8"))
+    flop_points = {}
+    for name, kind, point, cells in placements:
+        flop_cells = [cell for cell in cells if cell[0] == "sdfrtp_1"]
+        for number, (_, x, y, _, _) in enumerate(flop_cells):
+            width = masters["sdfrtp_1"].getWidth()
+            flop_points[(name, number)] = ((x + width / 2) / units, (y + masters["sdfrtp_1"].getHeight() / 2) / units)
     for name, kind, point, cells in placements:
         for number in range(sum(1 for cell in cells if cell[0] == "sdfrtp_1")):
             best = None
             refused = collections.Counter()
             for candidate in candidates:
                 distance = math.dist(point, candidate["point"])
-                if distance > options.flop_reach or candidate["flop"] in used_flops:
+                if distance > 2 * options.flop_reach or candidate["flop"] in used_flops:
                     continue
                 leaf = leaves[candidate["leaf"]]
                 reach = min(math.dist(point, sink) for sink in leaf["sinks"])
@@ -405,10 +430,20 @@ def main():
                     refused["chain quota"] += 1
                 elif used_leaves[candidate["leaf"]] >= 1:
                     refused["leaf taken"] += 1
-                elif slacks[candidate["driver"]] < options.setup_margin:
+                elif drivers[candidate["driver"]][0] < options.setup_margin:
                     refused["setup"] += 1
                 elif slew > options.slew_limit:
-                    refused["slew"] += 1
+                    refused["clock slew"] += 1
+
+                # The spare's scan input, its output to B and its scan enable add wire to nets that
+                # must stay under the 0.5 ns slew limit at ss, so weak or busy drivers are passed over.
+                elif weak(candidate["driver_cell"]) or drivers[candidate["driver"]][1] > options.data_slew:
+                    refused["scan source slew"] += 1
+                elif drivers[candidate["enable"]][1] > options.enable_slew:
+                    refused["scan enable slew"] += 1
+                elif manhattan(flop_points[(name, number)], candidate["point"]) > options.flop_reach or \
+                        manhattan(flop_points[(name, number)], candidate["driver_point"]) > options.flop_reach:
+                    refused["reach"] += 1
 
                 # Fixes near the register file need its clock, so its islands' flops go on its leaves.
                 elif kind in ("regs", "irq") and not leaf["register_file"]:
@@ -430,7 +465,7 @@ def main():
             used_flops.add(candidate["flop"])
             links[(name, number)] = (candidate, slew)
 
-    # An island with no chain flop within the scan flop's reach stands where no register is near, in a
+    # An island with no chain neighbour that keeps every limit stands where no register is near, in a
     # channel between macros or on the east strip, so it is left out.
     placements = [placement for placement in placements if placement[0] not in lonely]
     links = {key: value for key, value in links.items() if key[0] not in lonely}
@@ -473,7 +508,7 @@ def main():
     kinds = collections.Counter(cell for _, _, _, cells in placements for cell, *_ in cells)
     area = sum(masters[kind].getWidth() * masters[kind].getHeight() for kind in kinds for _ in range(kinds[kind]))
     print(f"islands: {len(placements)} ({sum(1 for p in placements if p[1] != 'grid')} dense), {len(lonely)} left out "
-          f"with no chain flop within {options.flop_reach:g} um, "
+          f"with no chain neighbour that keeps every limit, "
           f"{sum(kinds.values())} cells, {area / units / units:.0f} um2, {len(removed)} fill cells taken")
     print("cells: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     print("chains before: " + ", ".join(str(lengths[chain]) for chain in range(chains)))

@@ -36,13 +36,16 @@ $(SPARE_DIR)/3_final.gds: $(SPARE_DIR)/3_final.odb flow/gds.py
 # flush count the spare flops among the chains' flops.
 SPARE_FINAL = $(SPARE_DIR)/3_final
 SPARE_MEASURE_DIR = $(SPARE_DIR)/checks
-SPARE_SCRIPTS = spare-banned spare-check-floorplan spare-scan-flush spare-clock-tree-report spare-dout-load \
+SPARE_SCRIPTS = spare-frozen-except spare-banned spare-check-floorplan spare-scan-flush spare-clock-tree-report spare-dout-load \
                 spare-xprop spare-equivalence
 
 .PHONY: spare-checks $(SPARE_SCRIPTS)
 
 spare-checks:
 	status=0; for step in $(SPARE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+
+spare-frozen-except: $(SPARE_DIR)/islands.tcl
+	python3 spare/frozen_except.py $(SPARE_DIR)/islands.csv signoff/bormio_cmp_spare.toml --check
 
 spare-banned: $(SPARE_FINAL).gds
 	python3 eco/banned_count.py $(SPARE_FINAL).v --banned $(KIT_ECO_BANNED)
