@@ -352,18 +352,25 @@ signoff-function-metal:
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off: the command on the three configurations, the frozen block, the kit-update
-# ECO and the native build of the updated kit, then the project's own scripts on each layout. Every
-# step runs, and the target fails if any of them failed. SIGNOFF_LAYOUTS can narrow it to some layouts.
+# The whole sign-off: the command on the five configurations, the frozen block, the kit-update
+# ECO, the native build of the updated kit, the spare base and the metal revision, then the
+# project's own scripts on each layout. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_LAYOUTS can narrow it to some layouts.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
 SIGNOFF_ECO_CONFIG = signoff/bormio_cmp_eco.toml
 SIGNOFF_ECO_SCRIPTS = kit-rcx-check kit-rcx-check-negative kit-eco-banned-negative kit-eco-checks
 SIGNOFF_NATIVE_CONFIG = signoff/bormio_cmp_native.toml
 SIGNOFF_NATIVE_SCRIPTS = native-banned-negative native-handoff native-checks
-SIGNOFF_LAYOUTS ?= frozen eco native
+SIGNOFF_SPARE_CONFIG = signoff/bormio_cmp_spare.toml
+SIGNOFF_SPARE_SCRIPTS = spare-checks
+SIGNOFF_METAL_CONFIG = signoff/bormio_cmp_metal.toml
+SIGNOFF_METAL_SCRIPTS = bench-revision-negative metal-checks
+SIGNOFF_LAYOUTS ?= frozen eco native spare metal
 
 signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds) \
-         $(if $(filter native,$(SIGNOFF_LAYOUTS)),$(NATIVE_DIR)/6_final.gds)
+         $(if $(filter native,$(SIGNOFF_LAYOUTS)),$(NATIVE_DIR)/6_final.gds) \
+         $(if $(filter spare,$(SIGNOFF_LAYOUTS)),$(SPARE_DIR)/3_final.gds) \
+         $(if $(filter metal,$(SIGNOFF_LAYOUTS)),$(METAL_DIR)/3_final.gds $(METAL_SYNTH_DIR)/bormio_cmp.v)
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
 	if [ -n "$(filter frozen,$(SIGNOFF_LAYOUTS))" ]; then \
@@ -377,6 +384,14 @@ signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO
 	if [ -n "$(filter native,$(SIGNOFF_LAYOUTS))" ]; then \
 	  signoff run $(SIGNOFF_NATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/native || status=1; \
 	  for step in $(SIGNOFF_NATIVE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
+	if [ -n "$(filter spare,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/spare || status=1; \
+	  for step in $(SIGNOFF_SPARE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
+	if [ -n "$(filter metal,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/metal || status=1; \
+	  for step in $(SIGNOFF_METAL_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	fi; \
 	exit $$status
 

@@ -51,9 +51,9 @@ $(METAL_DIR)/3_final.gds: $(METAL_DIR)/3_final.odb flow/gds.py
 METAL_FINAL = $(METAL_DIR)/3_final
 METAL_MEASURE_DIR = $(METAL_DIR)/checks
 METAL_SCRIPTS = metal-banned metal-check-floorplan metal-scan-flush metal-clock-tree-report metal-dout-load \
-                metal-xprop-rtl metal-xprop metal-equivalence
+                metal-xprop-rtl metal-xprop metal-equivalence metal-handoff metal-clock-tree-paths
 
-.PHONY: metal-checks metal-handoff $(METAL_SCRIPTS)
+.PHONY: metal-checks $(METAL_SCRIPTS)
 
 metal-checks:
 	status=0; for step in $(METAL_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
@@ -97,3 +97,10 @@ metal-handoff: $(METAL_HANDOFF_DIR)/bormio_cmp.lef $(HANDOFF_DIR)/bormio_cmp.lef
 
 $(METAL_HANDOFF_DIR)/bormio_cmp.lef: $(METAL_FINAL).gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)
 	$(call handoff_views,$(METAL_FINAL),$(METAL_HANDOFF_DIR),$(KIT_ECO_RULES_ENV))
+
+# CLOCK FIGURES OF THE METAL REVISION
+# Insertion and skew at every mode and corner beside the hand-off timing models, for the
+# integration notes.
+metal-clock-tree-paths: $(METAL_FINAL).gds $(METAL_HANDOFF_DIR)/bormio_cmp.lef
+	$(KIT_ECO_RULES_ENV) $(MEASURE) scripts/clock_tree_paths.py $(METAL_FINAL).def --report-dir $(METAL_DIR)/clocktree \
+	  --handoff $(METAL_HANDOFF_DIR)

@@ -25,7 +25,8 @@ proc metal_net {name} {
   return $net
 }
 
-proc metal_pin {inst_name pin} {
+# Spares are dont_touch, which also bars their pins, so each rewiring lifts it for the moment.
+proc metal_rewire {inst_name pin net_name} {
   set inst [[ord::get_db_block] findInst $inst_name]
   if {$inst eq "NULL"} {
     error "no instance $inst_name"
@@ -41,16 +42,16 @@ proc metal_pin {inst_name pin} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $iterm disconnect
+  $iterm connect [metal_net $net_name]
   $inst setDoNotTouch $kept
-  return $iterm
 }
 
 proc metal_connect {inst pin net} {
-  [metal_pin $inst $pin] connect [metal_net $net]
+  metal_rewire $inst $pin $net
 }
 
 proc metal_drive {inst pin net} {
-  [metal_pin $inst $pin] connect [metal_net $net]
+  metal_rewire $inst $pin $net
 }
 
 # A new register takes the register file's clock leaf and reset net.
@@ -58,9 +59,9 @@ proc metal_register {inst name clock reset} {
   puts "metal revision: $name on $inst, clock $clock, reset $reset"
   set iterm [[[ord::get_db_block] findInst $inst] findITerm CLK]
   if {[[$iterm getNet] getName] ne $clock} {
-    [metal_pin $inst CLK] connect [metal_net $clock]
+    metal_rewire $inst CLK $clock
   }
-  [metal_pin $inst RESET_B] connect [metal_net $reset]
+  metal_rewire $inst RESET_B $reset
 }
 
 global_route -start_incremental

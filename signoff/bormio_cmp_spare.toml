@@ -37,52 +37,61 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
 # spare. spare/frozen_except.py writes the list from the islands table, and make spare-checks
 # fails when it is stale.
 except = [
-    "spare_*", "u_apb_bridge.ack_q", "u_apb_bridge.address_q[2]", "u_apb_bridge.alive_q",
-    "u_apb_bridge.bus_wdata_q[23]", "u_apb_bridge.prdata_q[20]", "u_apb_bridge.write_data_q[26]",
-    "u_apb_bridge.write_data_q[4]", "u_base_grid_0.dout0_q[0]", "u_base_grid_0.dout0_q[30]",
-    "u_decode_0.coef0[5]", "u_decode_0.coef2[1]", "u_decode_0.coef3[0]", "u_decode_0.residual[2]",
-    "u_decode_0.step_high[9]", "u_decode_0.sum_cols[15]", "u_decode_1.coef2[9]",
-    "u_decode_3.residual[16]", "u_decode_5.h_product[13]", "u_decode_5.step_high[5]",
-    "u_drive_0.drive[0]", "u_drive_0.scaled[2]", "u_drive_0.threshold_8[6]",
-    "u_drive_1.threshold_9[11]", "u_reencode.blended[161]", "u_reencode.blended[213]",
-    "u_reencode.block_base[27]", "u_reencode.buffer_free", "u_reencode.codes[1095]",
-    "u_reencode.codes[1106]", "u_reencode.codes[1296]", "u_reencode.codes[1313]",
-    "u_reencode.codes[1427]", "u_reencode.codes[71]", "u_reencode.codes[82]",
-    "u_reencode.decoded[12]", "u_reencode.decoded_9[36]", "u_reencode.decoded_9[66]",
-    "u_reencode.drop[128]", "u_reencode.far_sum[79]",
-    "u_reencode.g_candidate[0].u_candidate.distance_q[36]",
-    "u_reencode.g_candidate[0].u_candidate.distance_q[72]",
-    "u_reencode.g_candidate[0].u_candidate.inverse_q[244]",
-    "u_reencode.g_candidate[0].u_candidate.partial_q[157]",
-    "u_reencode.g_candidate[0].u_candidate.square_q[167]",
-    "u_reencode.g_candidate[0].u_candidate.square_q[397]",
-    "u_reencode.g_candidate[1].u_candidate.distance_q[107]",
-    "u_reencode.g_candidate[1].u_candidate.inverse_q[181]",
-    "u_reencode.g_candidate[1].u_candidate.inverse_q[35]",
-    "u_reencode.g_candidate[1].u_candidate.partial_q[48]",
+    "spare_*", "u_apb_bridge.ack_q", "u_apb_bridge.address_q[2]", "u_apb_bridge.address_q[9]",
+    "u_apb_bridge.bus_wdata_q[20]", "u_apb_bridge.write_data_q[26]",
+    "u_apb_bridge.write_data_q[30]", "u_decode_0.coef2[8]", "u_decode_0.coef4[4]",
+    "u_decode_0.point_base[6]", "u_decode_0.slot[3][11]", "u_decode_0.sum_cols[12]",
+    "u_decode_0.sum_cols[5]", "u_decode_0.sum_rows[7]", "u_decode_1.term_col2[2]",
+    "u_decode_2.coef0[8]", "u_decode_2.point_base[6]", "u_decode_2.step_low[9]",
+    "u_decode_2.v_diff[20]", "u_decode_3.residual[15]", "u_decode_4.coef0[13]",
+    "u_decode_4.coef4[7]", "u_decode_5.h_product[13]", "u_display_ctrl.comp_pipe[4]",
+    "u_drive_0.drive[0]", "u_drive_0.threshold_10[8]", "u_drive_1.threshold_9[11]",
+    "u_drive_2.partial[0][10]", "u_grid_reader.grid0_word[14]", "u_reencode.aw_addr[8]",
+    "u_reencode.base[177]", "u_reencode.base[347]", "u_reencode.base[475]", "u_reencode.base[729]",
+    "u_reencode.base[83]", "u_reencode.blend_low[90]", "u_reencode.block_transform[13]",
+    "u_reencode.block_transform[95]", "u_reencode.codes[1003]", "u_reencode.codes[1023]",
+    "u_reencode.codes[1195]", "u_reencode.codes[1328]", "u_reencode.codes[1427]",
+    "u_reencode.codes[1837]", "u_reencode.codes[1951]", "u_reencode.codes[2025]",
+    "u_reencode.codes[233]", "u_reencode.codes[61]",
+    "u_reencode.g_candidate[0].u_candidate.code_inverse[23]",
+    "u_reencode.g_candidate[0].u_candidate.distance_q[24]",
+    "u_reencode.g_candidate[0].u_candidate.inverse_q[242]",
+    "u_reencode.g_candidate[0].u_candidate.partial_q[16]",
+    "u_reencode.g_candidate[0].u_candidate.partial_q[187]",
+    "u_reencode.g_candidate[0].u_candidate.square_q[215]",
+    "u_reencode.g_candidate[0].u_candidate.square_q[467]",
+    "u_reencode.g_candidate[1].u_candidate.code_pair[7]",
+    "u_reencode.g_candidate[1].u_candidate.distance_q[128]",
+    "u_reencode.g_candidate[1].u_candidate.distance_q[27]",
+    "u_reencode.g_candidate[1].u_candidate.distance_q[96]",
+    "u_reencode.g_candidate[1].u_candidate.inverse_q[63]",
+    "u_reencode.g_candidate[1].u_candidate.square_q[126]",
     "u_reencode.g_candidate[1].u_candidate.square_q[361]",
-    "u_reencode.g_candidate[1].u_candidate.square_q[645]",
-    "u_reencode.g_candidate[2].u_candidate.code_square[15]",
-    "u_reencode.g_candidate[2].u_candidate.inverse_q[236]",
-    "u_reencode.g_candidate[2].u_candidate.pair_q[25]",
-    "u_reencode.g_candidate[2].u_candidate.partial_q[146]",
-    "u_reencode.g_candidate[2].u_candidate.square_q[114]", "u_reencode.half_block[22]",
-    "u_reencode.middle_residual[150]", "u_reencode.partial[11]", "u_reencode.point[16]",
-    "u_reencode.point_drop[12]", "u_reencode.slope[57]", "u_reencode.staged_base[19]",
-    "u_reencode.vertical_low[57]", "u_reencode.weight_y[10]", "u_reencode.write_sent[3]",
-    "u_regs.grid_addr_q[0]", "u_regs.grid_data_q[28]", "u_regs.grid_data_q[2]",
-    "u_regs.grid_data_q[9]", "u_regs.grid_en_q", "u_regs.grid_wdata_q[8]", "u_regs.irq_q",
-    "u_regs.map_base_q[107]", "u_regs.map_base_q[120]", "u_regs.map_base_q[51]",
-    "u_regs.map_base_q[91]", "u_sense_buf.u_sense_buffer_1.dout1_q[0]",
-    "u_sense_buf.u_sense_buffer_1.dout1_q[16]", "u_sense_buf.u_sense_buffer_1.dout1_q[30]",
-    "u_sense_buf.u_sense_buffer_3.dout1_q[0]", "u_sense_buf.u_sense_buffer_3.dout1_q[16]",
-    "u_sense_buf.u_sense_buffer_3.dout1_q[30]", "u_strip_fetch.buffer_data[0][240]",
-    "u_strip_fetch.buffer_data[0][304]", "u_strip_fetch.buffer_data[0][849]",
-    "u_strip_fetch.buffer_data[1][538]", "u_strip_fetch.buffer_data[1][969]",
-    "u_strip_fetch.buffer_data[3][644]", "u_strip_fetch.store_data[140]",
-    "u_strip_fetch.store_data[61]", "u_strip_fetch.strip[0]", "u_strip_store_1.dout1_q[12]",
-    "u_strip_store_1.dout1_q[28]", "u_strip_store_3.dout1_q[11]", "u_strip_store_3.dout1_q[28]",
-    "u_strip_store_5.dout1_q[0]", "u_strip_store_5.dout1_q[11]", "u_strip_store_5.dout1_q[27]"
+    "u_reencode.g_candidate[1].u_candidate.square_q[640]",
+    "u_reencode.g_candidate[2].u_candidate.distance_q[21]",
+    "u_reencode.g_candidate[2].u_candidate.inverse_q[239]",
+    "u_reencode.g_candidate[2].u_candidate.pair_q[50]",
+    "u_reencode.g_candidate[2].u_candidate.partial_q[180]",
+    "u_reencode.g_candidate[2].u_candidate.row_odd[14]",
+    "u_reencode.g_candidate[2].u_candidate.square_q[144]",
+    "u_reencode.g_candidate[2].u_candidate.square_q[202]",
+    "u_reencode.g_candidate[2].u_candidate.square_q[546]", "u_reencode.late_residual[115]",
+    "u_reencode.late_target[57]", "u_reencode.middle_base[147]", "u_reencode.middle_residual[99]",
+    "u_reencode.old_residual[23]", "u_reencode.old_residual[73]", "u_reencode.pair_sum[47]",
+    "u_reencode.point[3]", "u_reencode.point_drop[1]", "u_reencode.point_drop[4]",
+    "u_reencode.sensed[123]", "u_reencode.sensed[49]", "u_reencode.sensed[62]",
+    "u_reencode.top_point[87]", "u_reencode.vertical_low[39]", "u_reencode.vertical_low[71]",
+    "u_reencode.vertical_middle[110]", "u_reencode.vertical_middle[18]",
+    "u_reencode.vertical_middle[72]", "u_regs.grid_addr_q[0]", "u_regs.grid_data_q[28]",
+    "u_regs.grid_data_q[2]", "u_regs.grid_data_q[9]", "u_regs.grid_wdata_q[8]",
+    "u_regs.map_base_q[107]", "u_regs.map_base_q[35]", "u_regs.map_base_q[7]",
+    "u_regs.map_base_q[91]", "u_regs.rdata_q[28]", "u_strip_fetch.buffer_beats[2][2]",
+    "u_strip_fetch.buffer_burst[0][0]", "u_strip_fetch.buffer_data[0][240]",
+    "u_strip_fetch.buffer_data[0][304]", "u_strip_fetch.buffer_data[0][689]",
+    "u_strip_fetch.buffer_data[1][130]", "u_strip_fetch.buffer_data[1][744]",
+    "u_strip_fetch.buffer_data[2][410]", "u_strip_fetch.buffer_data[3][45]",
+    "u_strip_fetch.store_data[21]", "u_strip_fetch.store_data[66]", "u_strip_fetch.store_data[91]",
+    "u_strip_store_0.dout1_q[28]"
 ]
 reason = "spare cells and their ties, placed on fill sites, with each spare scan flop stitched into a chain ahead of an existing flop, whose scan input it now drives"
 

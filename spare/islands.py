@@ -49,12 +49,13 @@ def arguments():
     parser.add_argument("--activity", required=True, help="toggle rate of each clock and clock gate")
     parser.add_argument("--edits", required=True)
     parser.add_argument("--table", required=True)
-    parser.add_argument("--pitch", type=float, default=200.0, help="um between grid islands")
+    parser.add_argument("--pitch", type=float, default=170.0, help="um between grid islands")
     parser.add_argument("--chain-growth", type=float, default=0.01, help="most spares a chain takes, of its length")
     parser.add_argument("--window", type=float, nargs=2, default=(60.0, 30.0), help="um, half width and height")
-    parser.add_argument("--slew-limit", type=float, default=0.145, help="ns at tt, clock pins after the spare")
-    parser.add_argument("--slew-per-ff", type=float, default=0.0016, help="ns of leaf slew a fF")
-    parser.add_argument("--wire-ff-per-um", type=float, default=0.2)
+    parser.add_argument("--slew-limit", type=float, default=0.14, help="ns at tt, clock pins after the spare")
+    parser.add_argument("--slew-per-ff", type=float, default=0.003,
+                        help="ns of leaf slew a fF, twice the mean, since sign-off read 35 ps where 1.6 ps a fF gave 16")
+    parser.add_argument("--wire-ff-per-um", type=float, default=0.25)
     parser.add_argument("--setup-margin", type=float, default=0.4, help="ns, least slack at the scan source")
     parser.add_argument("--flop-reach", type=float, default=90.0,
                         help="um, spare flop to its chain neighbour and scan source, within its reach of 133 um on met3")
@@ -130,6 +131,32 @@ def weak(cell):
 def centre(inst, units):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2 / units, (box.yMin() + box.yMax()) / 2 / units)
+
+
+def keepout_rings(block):
+    """The placement blockages around the macros, which only buffers and clock cells may enter."""
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    rings = []
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        if any(box.xMin() <= m.xMin() and box.yMin() <= m.yMin() and box.xMax() >= m.xMax() and box.yMax() >= m.yMax()
+               for m in macros):
+            rings.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return rings
+
+
+def outside_rings(runs, rings, height):
+    """Runs with the parts inside a keep-out ring cut away."""
+    kept = []
+    for y, orient, start, end, members in runs:
+        pieces = [(start, end)]
+        for x0, y0, x1, y1 in rings:
+            if y >= y1 or y + height <= y0:
+                continue
+            pieces = [part for left, right in pieces
+                      for part in ((left, min(right, x0)), (max(left, x1), right)) if part[1] > part[0]]
+        kept.extend([y, orient, left, right, members] for left, right in pieces)
+    return kept
 
 
 def fill_runs(block):
@@ -324,7 +351,7 @@ def main():
         raise ToolError(f"no cell {missing[0]}")
 
     # fill, islands and their cells
-    runs = fill_runs(block)
+    runs = outside_rings(fill_runs(block), keepout_rings(block), block.getRows()[0].getSite().getHeight())
     islands = [("grid", point) for point in grid_points(block, units, options.pitch)]
     dense = group_points(block, units, DENSE_GROUPS)
     islands = dense + islands
@@ -424,7 +451,7 @@ def main():
                 if distance > 2 * options.flop_reach or candidate["flop"] in used_flops:
                     continue
                 leaf = leaves[candidate["leaf"]]
-                reach = min(math.dist(point, sink) for sink in leaf["sinks"])
+                reach = min(manhattan(flop_points[(name, number)], sink) for sink in leaf["sinks"])
                 slew = leaf["slew"] + options.slew_per_ff * (pin_ff + options.wire_ff_per_um * reach)
                 if added[candidate["chain"]] >= quota:
                     refused["chain quota"] += 1

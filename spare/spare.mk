@@ -37,9 +37,9 @@ $(SPARE_DIR)/3_final.gds: $(SPARE_DIR)/3_final.odb flow/gds.py
 SPARE_FINAL = $(SPARE_DIR)/3_final
 SPARE_MEASURE_DIR = $(SPARE_DIR)/checks
 SPARE_SCRIPTS = spare-frozen-except spare-banned spare-check-floorplan spare-scan-flush spare-clock-tree-report spare-dout-load \
-                spare-xprop spare-equivalence
+                spare-xprop spare-equivalence spare-handoff
 
-.PHONY: spare-checks $(SPARE_SCRIPTS)
+.PHONY: spare-checks spare-handoff $(SPARE_SCRIPTS)
 
 spare-checks:
 	status=0; for step in $(SPARE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
