@@ -7,7 +7,8 @@ are kept here under our own identifiers (DR-1 to DR-16 follow the order of the r
 with three cases from a second reading of the plan (DR-17 to DR-19), five faults of the ECO
 plan found once the frozen layout stood (DR-20 to DR-24), and five faults from a reading of the
 release 1.1 plan, which builds the design again on the updated kit (DR-25 to DR-29), and five from
-a reading of its second build's plan with the first build's records (DR-30 to DR-34). Runs named
+a reading of its second build's plan with the first build's records (DR-30 to DR-34), and five
+from a reading of the release 1.2 plan for spare cells and a metal revision (DR-35 to DR-39). Runs named
 in the last column are runs of the top-level testbench (``+test=NAME``) or records under
 ``runs/``.
 
@@ -291,3 +292,53 @@ in the last column are runs of the top-level testbench (``+test=NAME``) or recor
        distribution starts its own count. An item missed after three stays pending with its best
        figure and cause.
      - The release rule in the README; signoff/pending (runs/native2.rst)
+   * - DR-35
+     - Spare sdfrtp_1 are scan flops. Left off the chains, about 220 of them fail the scan flush
+       and the floorplan check's count of flops on no chain, on both layouts, and a spare held in
+       reset cannot shift, so it cannot be stitched in later.
+     - serious
+     - Every spare flop is stitched into a chain in the spare base, ahead of an existing flop and on
+       its leaf, never at a chain's end, with no chain more than 1% longer. Scan enable on
+       ``scan_en``'s net, data tied low, reset held inactive. The metal change rewires only data,
+       reset and clock.
+     - The scan flush and the floorplan check's chain count on both layouts (runs/release_1_2.rst)
+   * - DR-36
+     - A tied clock leaves register clock pins unclocked, which sign-off's constrained check fails.
+       On the nearest leaf, the worst leaf (143.8 ps at tt against 150 ps, about 1.6 ps a fF) has
+       room for about 4 fF, and 220 flops on running leaves take 1.2 to 1.6 mW against the 0.88 mW
+       under the locked 187.0 mW.
+     - serious
+     - No tied clock. Each spare's leaf is chosen by script from its tt slew headroom (at most
+       145 ps after the spare) and its workload activity, one spare a leaf, and the flop count is
+       set from a budget of 5.5 uW a running-leaf flop before building.
+     - Sign-off's constrained, clocks and power checks on the spare base; the clock-tree report
+       (runs/release_1_2.rst)
+   * - DR-37
+     - After synthesis only registers and ports keep their names, so the change needs about 29
+       rebuilt gates against one or two of each kind an island. At the scaled rules a nor2_2 into
+       150 um of wire reaches 0.64 ns of slew at ss, and the change's fixed ends lie 0.5 to 1 mm
+       apart.
+     - serious
+     - Island content and pitch from a gate-level mapping and a reach table at ss with the scaled
+       rules. Several of each small gate and two buffers an island, denser islands near the bridge,
+       register file, ``irq``, pixel input registers and control state machines. Existing nets are
+       found by tracing named registers' D cones.
+     - The mapping and reach tables in the specification; sign-off's electrical and slack checks on
+       the metal revision (runs/release_1_2.rst)
+   * - DR-38
+     - The flow mends antennas by inserting and placing diodes, which base_layers forbids. New nets
+       end on small gates (sdfrtp_1 D 0.144 um2), so about 82 um of met2 or 36 um of met3 on the
+       gate side breaks the ratio of 400.
+     - serious
+     - Two diode_2 in every island. The metal stage checks antennas after routing and connects a
+       free island diode to each violating net, with no insertion, placement or fill command.
+     - Sign-off's antenna and frozen checks on the metal revision (runs/release_1_2.rst)
+   * - DR-39
+     - A revision field in ID reads as another K: with K = 3 a planned 0x0B0C_0113 is taken as
+       K = 19 by software, like the bench, that reads K from bits 7:0 and checks bits 31:8.
+     - serious
+     - ID stays 0x0B0C_0100 + K. Software recognises the metal revision by IRQ_EN bit 8 reading
+       back 1 after a write of 1, which release 1.0 ignores. The bench checks its design file's
+       revision that way.
+     - The bench on both design files; sign-off's bench and gatesim on the metal revision
+       (runs/release_1_2.rst)

@@ -818,3 +818,179 @@ two do not share (5% of about 4 ns each way). That is about 7.2 ns for the clock
 logic and the wire to the farthest copy, against about 3 ns for the re-encoder's enable over
 1.9 mm. Balanced leaves raise the copies' clock in the small regions, which gave the first build's
 worst end, so no launching register needs its clock from the copy's tap.
+
+Release 1.1, closed without release
+-----------------------------------
+
+The second build (commit 1f0daf1, runs/native2.rst) passed 29 sign-off checks and every project
+script except the clock-tree report. It missed the power goal (195.0 against 185.0 mW) and the
+tree's aims (8.49 ns latest arrival at ss against 7.5 ns, 1.30 ns of skew against 0.5 ns), each
+after three attempts. Those items stay in signoff/pending, the native build stays buildable and
+unreleased, and no further attempt is planned on this floorplan. The south-east registers lie
+4.6 mm of wire from the north-west ``clk`` pin, and the leaf trees alone draw 12.8 mW. Moving the
+pin would be an interface change.
+
+Release 1.2: spare cells and a metal revision
+---------------------------------------------
+
+The ECO layout is the one to integrate, and it has no spare cells, so a change of function after
+its masks would need every layer again. Release 1.2 puts spare cells into the ECO layout's base
+layers (the spare base) and then takes one change of function on them in metal and via layers
+alone (the metal revision). The change adds the FRAME_START event, EVENTS bit 8, and its enable,
+IRQ_EN bit 8, as given in the interface specification (doc/interface.rst, section "Frame start
+and map changes"). The RTL holds it behind the define ``CMP_FRAME_EVENT``, which
+``design_metal.json`` sets for the sources and the bench. ``design.json`` stays release 1.0's
+design, and synthesis without the define gives release 1.0's netlist bit for bit (sha256
+2c8da6a5 at commit 5ca7c04).
+
+Both steps start from databases that ``make kit-eco`` rebuilds, and neither changes the pins,
+their order and shapes, the outline, the grid or any existing cell's place and size.
+
+Gate-level mapping of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After synthesis only registers and ports keep their RTL names, so the mapping finds the nets that
+it needs by tracing from named registers, and rebuilds the rest from the bridge's registered
+address and data bits. ``metal/plan.py`` holds the mapping gate by gate, and its tracer stops
+with a failure when a cone does not have the structure that it expects.
+
+================================  ===================================================================
+Existing net                      Found by
+================================  ===================================================================
+IRQ_EN write strobe               the o22a that loads IRQ_EN bit 0, the input beside its own Q
+EVENTS clear strobe (inverted)    the o21ai that keeps EVENTS bit 0, the input that is not write data
+old ``irq`` and read-data bit 8   the nets on the D pins of ``u_regs.irq_q`` and ``u_regs.rdata_q[8]``
+``grid_wait_q[3]`` inverted       an odd-parity copy of the register's Q through buffers and inverters
+write data bit 8, address 11:2    even-parity copies of ``u_apb_bridge.bus_wdata_q[8]`` and
+                                  ``bus_addr_q``
+``pix_valid``, ``pix_sof``,       even-parity copies of the pixel input registers and
+DISP_EN                           ``u_regs.disp_en_q``
+================================  ===================================================================
+
+The change then takes 25 gates and two registers:
+
+- FRAME_START: the frame start (and2 and nand2), the kept value (inv of write data, o21ai with the
+  clear strobe) and the set that wins (nand2), into a new register.
+- IRQ_EN bit 8: one mux2 on the write strobe, into a new register.
+- ``irq``: the old D net inverted, nand2 of FRAME_START and its enable, nand2 of the two.
+- Read data bit 8: address bits 11:4 all zero (four nor2, two nand2, or2, inv), the mux2 that
+  selects FRAME_START at 0x008 and the enable at 0x00C on address bit 2, two and2 for address
+  bit 3 and no grid word in flight, and the old D net joined by inv and two nand2.
+- A buf_4 behind each new register, since their loads stand in other islands.
+
+By kind that is eight nand2, four nor2, four inv, three and2, two mux2, two buf_4, one or2 and
+one o21ai. A first mapping took 22 gates, with five nor2 in the address decode and no buffers. Its
+fifth nor2 found no room in the decode's island and drove 164 um, its o21ai 103 um, and the new
+registers 213 and 230 um, each over its reach (below). The decode now ends in or2 and inv, and each
+register drives a buf_4 (``make metal-plan``, build/metal/plan.log).
+
+Slew reach
+~~~~~~~~~~
+
+A spare gate drives wire to existing cells, and slew, not delay, sets how far it can reach. The
+table gives the wire length at which a kind's output slew at an sdfrtp_1 D pin reaches 0.45 ns
+(10% under the 0.5 ns limit) at ss with the kit update's scaled layer values (``make
+spare-reach``, spare/reach.py). Met2 reaches about 1.5 times further, because its scaled
+capacitance is 0.153 fF/um against met3's 0.241, so the met3 column is the one we plan with.
+
+==========================  =============  =============  ====================
+Kind                        met3 (um)      met2 (um)      at 150 um of met2
+==========================  =============  =============  ====================
+nor2_2, a21oi_2, o21ai_2    81 to 93       131 to 149     0.45 to 0.50 ns slew
+xnor2_2                     73             120            0.53 ns slew
+sdfrtp_1 (Q)                133            210            0.34 ns slew
+nand2_2, and2_2, or2_2,     216 to 225     340 to 354     0.21 to 0.23 ns slew
+mux2_2
+inv_2                       252            399            0.19 ns slew
+buf_4                       421            655            0.13 ns slew
+==========================  =============  =============  ====================
+
+A nor2, aoi or oai therefore feeds only gates of its own island, a nand2, inv or mux2 can cross to
+the next island, and a buf_4 carries a signal across two. The fixed ends of this change (pixel
+input registers, bridge, register file, ``irq``) lie 0.1 to 0.5 mm apart.
+
+Islands
+~~~~~~~
+
+An island holds, by the mapping: four each of nand2_2, nor2_2 and inv_2, two each of and2_2,
+or2_2, a21oi_2, o21ai_2, mux2_2 and buf_4, one xnor2_2, one sdfrtp_1 (the registers' own scan
+flop), two diode_2 for the antennas of new nets and two conb_1 ties, 30 cells. The change above
+fits in four islands with room to spare.
+
+- Pitch: 170 um over the core, so that every point is within 120 um of a grid island, inside a
+  nand2's or inv's reach of a buffer or gate.
+- Dense islands: 13 more, at the k-means centres of the APB bridge (2), the register file (4),
+  ``irq`` (1), the pixel input registers (2), the display control state machine, the re-encoder's
+  phase registers, the sense buffer's state and the AXI master's outstanding counters (1 each).
+  Each holds a second scan flop, and a grid island within 100 um of one is dropped.
+- Placement: ``spare/islands.py`` finds runs of fill cells in the rows by query and puts each cell
+  at the free place nearest the island's centre, within 60 um across and 30 um up and down (twice
+  that for a dense island), the widest first. A conb_1 keeps one free site on each side. Only fill
+  is taken off, and the stage fills the rest of each run again. Fill inside the macros' keep-out
+  rings is not used, since only buffers and clock cells may stand there.
+- An island needs a chain neighbour for its flop that keeps the limits below. Islands in the
+  channels between macro columns and on the east strip have none and are left out.
+
+The spare base holds 99 islands (13 dense), 2,983 cells and 22,703 um2 of cell area, 3.2% of the
+synthesized netlist's 92,934 cells and 2.2% of the 134,564 placed instances (``make spare``,
+build/spare/islands.log).
+
+Spare flops, chains and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 112 spare flops are scan flops, so they must be on the chains for the scan flush and the
+floorplan check. Each goes into a chain just ahead of an existing flop B: it takes B's scan input
+net, drives B's scan input, and sits on B's clock leaf and scan-enable net, with its data held low
+and its reset held inactive by the island's tie. The link into the spare repeats the old link into
+B on the same leaf, and the spare's own link to B is one clock-to-output on that leaf, so shift
+hold is as before. B is never a chain's first flop or a synchronizer's stage. The spare adds wire
+to B's scan source and scan-enable nets and drives B's scan input, so these limits hold at ss:
+
+- the spare within 90 um (Manhattan) of B and of B's scan source, inside the scan flop's reach of
+  133 um on met3 with room for detours
+- B's scan source a register or a buffer of drive 2 or more, at most 0.3 ns of slew before, and
+  with 0.4 ns of setup slack for the added wire
+- B's scan-enable net at most 0.35 ns of slew before
+
+A first spare base without the last two limits read 24 pins over 0.5 ns at ss in sign-off, worst
+0.87 ns on a hold buffer (clkbuf_1) that drove a spare's scan input (runs/release_1_2.rst). No
+chain takes more than 1% more flops, so the chains stay within 2% of each other (3,062 to 3,085
+flops).
+
+Among the B within reach, the script takes the leaf with the least workload activity whose
+clock-pin slew at tt stays at most 140 ps after the spare, one spare a leaf. The worst leaf of the
+ECO layout reads 143.8 ps against sign-off's 150 ps, about 1.6 ps a fF on average. The estimate
+takes 3 ps a fF and 0.25 fF a um from the spare to the leaf's nearest sink, because a first spare
+base planned with 1.6 ps a fF and 145 ps read 160 ps on one leaf in sign-off, 35 ps over its value
+before where 16 ps was expected (runs/release_1_2.rst). Leaf activity is the toggle
+rate of the leaf's clock gate or clock port in the ECO layout's bench workload
+(spare/clock_activity.csv). The register file's and the bridge's islands take only leaves of the
+register file or of the ungated clocks, because a fix there needs that clock.
+
+A flop on a running leaf takes about 5.5 uW at tt (0.048 pJ of clock-pin energy a cycle and its
+2.44 fF pin at 100 MHz). The locked bound of 187.0 mW leaves 0.88 mW over the ECO layout's
+186.12 mW. The 112 flops sit on leaves whose summed activity is 34.3 running leaves, about
+0.19 mW, and the gates' leakage and the ties' wire add little, so we expect the spare base near
+186.3 mW.
+
+Antennas
+~~~~~~~~
+
+The router's antenna repair inserts diodes and places them, which a metal-only change cannot do.
+New nets end on small gates (sdfrtp_1 D 0.144 um2), so a gate-side piece of about 82 um of met2 or
+36 um of met3 breaks the ratio of 400. The metal stage checks antennas after routing, connects a
+free diode_2 of the island nearest each violating gate to its net, and routes that net again, up
+to three rounds, with no insertion, placement or fill command.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``metal/plan.py`` places the registers first, on the two spare flops of the island nearest EVENTS
+bit 0 whose leaves clock the register file, so that they keep their clock and chain. Each takes
+the reset net of the nearest register file flop. It then places the gates from the loads back,
+each on the free spare of its kind that keeps its output wire within the kind's reach and its
+inputs shortest. Every existing input joins the copy of its net nearest the gate. ``metal/metal.tcl``
+takes each pin off its tie net and onto its new net, and routes only the changed nets with the
+scaled rules. Sign-off's [frozen] table holds the base layers, ports, pins, pin order and outline
+against the spare base, with no exception, and files.synth is the RTL with the define synthesized
+again with the flow's settings.
