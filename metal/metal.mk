@@ -104,3 +104,10 @@ $(METAL_HANDOFF_DIR)/bormio_cmp.lef: $(METAL_FINAL).gds flow/handoff.tcl flow/se
 metal-clock-tree-paths: $(METAL_FINAL).gds $(METAL_HANDOFF_DIR)/bormio_cmp.lef
 	$(KIT_ECO_RULES_ENV) $(MEASURE) scripts/clock_tree_paths.py $(METAL_FINAL).def --report-dir $(METAL_DIR)/clocktree \
 	  --handoff $(METAL_HANDOFF_DIR)
+
+# PICTURE
+# The metal revision at 5 um a pixel with met2 and met3, and a region drawn around each island.
+runs/bormio_cmp_metal_layout.png: $(METAL_FINAL).gds spare/picture_regions.py flow/picture.tcl
+	python3 spare/picture_regions.py $(METAL_FINAL).def --out $(METAL_DIR)/picture_islands.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_DIR)/picture_islands.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
+	  PICTURE_HIDDEN_LAYERS="li1 met1 met4 met5" openroad -no_splash -exit flow/picture.tcl > $(METAL_DIR)/picture.log 2>&1
