@@ -328,7 +328,10 @@ def main():
             placed[gate] = best[1]
             pending.remove(gate)
 
-    # wires: every new net from its driver to its loads, each existing input from its nearest copy
+    # wires: every new net from its driver to its loads, each existing input from its nearest copy.
+    # A new register's output is the net its Q already drives, the link to its chain neighbour, so
+    # the chain stays as it is.
+    output = {name: "{" + chosen[name][1].findITerm("Q").getNet().getName() + "}" for name in REGISTERS}
     rows, edits = [], []
     for gate, kind, inputs in GATES:
         island, inst, point = placed[gate]
@@ -338,13 +341,12 @@ def main():
                 edits.append(f"metal_connect {inst.getName()} {pin} {{{net.getName()}}}")
                 rows.append([source, net.getName(), "existing", f"{distance:.0f}", "", ""])
             else:
-                edits.append(f"metal_connect {inst.getName()} {pin} metal_{source}")
+                edits.append(f"metal_connect {inst.getName()} {pin} {output.get(source, 'metal_' + source)}")
         edits.append(f"metal_drive {inst.getName()} {'Y' if kind not in ('and2_2', 'or2_2', 'mux2_2', 'buf_4') else 'X'} "
                      f"metal_{gate}")
     for name, gate in REGISTERS.items():
         island, inst, point = chosen[name]
         edits.append(f"metal_connect {inst.getName()} D metal_{gate}")
-        edits.append(f"metal_drive {inst.getName()} Q metal_{name}")
     for (name, pin), net in MOVED.items():
         edits.append(f"metal_connect {{{register(block, name).getName()}}} {pin} metal_{net}")
 
