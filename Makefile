@@ -345,8 +345,9 @@ SIGNOFF_FLAGS ?= --record
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
 
-# The metal revision's design file, whose RTL and bench have the frame event.
-signoff-function-metal:
+# The metal revision's design file, whose RTL and bench have the frame event. Its configuration names
+# the scaled rules of each corner, which must exist even for the function checks.
+signoff-function-metal: $(KIT_ECO_DIR)/manifest.txt
 	signoff run signoff/bormio_cmp_metal.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function_metal
 
 signoff-early: $(FLOW_DIR)/3_place.odb

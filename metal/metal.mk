@@ -92,7 +92,7 @@ metal-equivalence: $(METAL_FINAL).gds
 METAL_HANDOFF_DIR = $(BUILD_DIR)/handoff_metal
 
 # The pin list must equal release 1.0's byte for byte.
-metal-handoff: $(METAL_HANDOFF_DIR)/bormio_cmp.lef $(HANDOFF_DIR)/bormio_cmp.lef
+metal-handoff: $(METAL_HANDOFF_DIR)/bormio_cmp.lef $(BUILD_DIR)/handoff/bormio_cmp.lef
 	cmp $(METAL_HANDOFF_DIR)/bormio_cmp_pins.csv $(HANDOFF_DIR)/bormio_cmp_pins.csv
 
 $(METAL_HANDOFF_DIR)/bormio_cmp.lef: $(METAL_FINAL).gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)

@@ -77,7 +77,7 @@ spare-equivalence: $(SPARE_FINAL).gds
 SPARE_HANDOFF_DIR = $(BUILD_DIR)/handoff_spare
 
 # The pin list must equal release 1.0's byte for byte.
-spare-handoff: $(SPARE_HANDOFF_DIR)/bormio_cmp.lef $(HANDOFF_DIR)/bormio_cmp.lef
+spare-handoff: $(SPARE_HANDOFF_DIR)/bormio_cmp.lef $(BUILD_DIR)/handoff/bormio_cmp.lef
 	cmp $(SPARE_HANDOFF_DIR)/bormio_cmp_pins.csv $(HANDOFF_DIR)/bormio_cmp_pins.csv
 
 $(SPARE_HANDOFF_DIR)/bormio_cmp.lef: $(SPARE_FINAL).gds flow/handoff.tcl flow/settings/handoff.mk $(SDC_FILES)
