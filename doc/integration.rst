@@ -168,3 +168,69 @@ bormio_cmp_CORNER.spef    parasitics of the same corner, from the kit's extracti
 The timing models are written from the functional constraints without their input drivers, each
 corner in a session of its own. Paths through the SRAMs rest on their typical-only Liberty at
 every corner, so those arcs are estimates.
+
+Release 1.2: spare cells and the metal revision
+-----------------------------------------------
+
+Release 1.2 has two layouts on the ECO layout's base. The spare base adds 99 islands of spare
+cells on former fill sites and changes nothing else in the base layers. The metal revision takes
+the frame event on those spares in metal and via layers alone. Both keep the ECO layout's ports,
+pins, pin order and outline, and their pin lists equal release 1.0's byte for byte (``make
+spare-handoff`` and ``make metal-handoff`` check it and write the views under
+``build/handoff_spare/`` and ``build/handoff_metal/``).
+
+Register map change
+~~~~~~~~~~~~~~~~~~~
+
+- EVENTS bit 8, FRAME_START, is set when the display path takes a pixel with ``pix_sof`` while
+  CTRL.DISP_EN is set. It is sticky and cleared by writing 1, like bits 7:0.
+- IRQ_EN bit 8 enables FRAME_START onto ``irq`` and resets to 0, so IRQ_EN still resets to
+  0x0000_00FF and ``irq`` behaves as in release 1.0 until software sets the bit.
+- ID is unchanged (0x0B0C_0100 + K). Software recognises the metal revision by writing 1 to
+  IRQ_EN bit 8 and reading it back as 1. Release 1.0 ignores the write and reads 0. The probe is
+  best made before CTRL.DISP_EN is first set, because with FRAME_START set it raises ``irq``.
+- Release 1.0's software must write 0 to IRQ_EN bits 31:8, or it gets an interrupt at every frame
+  start on the metal revision.
+- FRAME_START alone does not put a map-base change on a frame boundary. The interface
+  specification's section "Frame start and map changes" gives which strips read a base written a
+  given number of cycles after the event, and the two ways to change maps between frames.
+
+Spare cells and the next metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each island holds four each of nand2_2, nor2_2 and inv_2, two each of and2_2, or2_2, a21oi_2,
+o21ai_2, mux2_2 and buf_4, one xnor2_2, one or two sdfrtp_1 scan flops, two diode_2 and two
+conb_1 ties. Instance names begin with ``spare_NNN_``, the island's number, so scripts find them by
+query. Inputs of a free spare are on its island's tie nets and its outputs are open. Every spare
+flop is on a scan chain, ahead of an existing flop and on that flop's clock leaf, with its data
+held low and its reset inactive. The frame event used 25 gates and two flops of four islands next
+to the register file (spare_004 to spare_007).
+
+A later change is taken the same way: write it in the RTL behind a define and synthesize it
+again, map it gate by gate onto free spares with each output wire within its kind's slew reach
+(the specification's reach table at ss with the scaled rules), find the existing nets by tracing
+named registers, and give ``metal/plan.py`` and ``metal/metal.tcl`` the new mapping. The flow
+changes only metal and via layers, connects island diodes where a new net breaks the antenna
+rule, and sign-off's [frozen] table holds the base layers. A spare flop used as a register keeps
+its chain link on its Q.
+
+Clock figures of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make metal-clock-tree-paths`` with the scaled rules (commit 32e99c9), over the register
+clock pins. The modes give the same figures. The registers' minimum, mean and maximum equal the
+ECO layout's within 6 ps at every corner, so a chip balanced against the ECO layout needs no change
+for the metal revision. The model columns place each timing model behind the functional driving
+cell, as for the native layout.
+
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
+                                    registers   registers             max
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+clk    ss      7.074  7.904  8.959  1.140       0.417       6.43      7.149, 8.234
+clk    tt      3.853  4.259  4.875  0.616       0.252       6.20      3.836, 4.409
+clk    ff      2.519  2.763  3.154  0.369       0.163       6.05      2.511, 2.858
+pclk   ss      1.441  1.640  1.767  0.174       0.083       25.04     1.509, 1.677
+pclk   tt      0.779  0.890  0.958  0.098       0.043       23.05     0.806, 0.898
+pclk   ff      0.508  0.585  0.628  0.066       0.027       21.49     0.525, 0.589
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============

@@ -54,11 +54,19 @@ native 2, flow          ac39b7d  placement   +0.525      0         n/a        n/
 native 2, flow          ac39b7d  clock tree  +0.320      0         +0.057     n/a       n/a       4.843
 native 2, flow          ac39b7d  routed      +0.093      0         +0.050     0         0         n/a
 native 2, flow          ac39b7d  routed ECO  +0.103      0         +0.051     0         0         4.790
+sign-off, spare 1       d39a0e8  spare base  +0.146      n/a       +0.094     n/a       n/a       n/a
+sign-off, metal 1       d3dcb1e  metal       +0.145      n/a       +0.094     n/a       n/a       n/a
+sign-off, spare 2       f3d6144  spare base  +0.146      n/a       +0.094     n/a       n/a       n/a
+sign-off, spare         9060e42  spare base  +0.146      n/a       +0.096     n/a       0         4.814
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
 356265d that were not committed, and the rows of the second native build (native 2) between
-commits f04fee4 and ac39b7d. runs/native.rst and runs/native2.rst describe each of them.
+commits f04fee4 and ac39b7d. runs/native.rst and runs/native2.rst describe each of them. The
+spare and metal rows of release 1.2 are sign-off runs on layouts of ``make spare`` and ``make
+metal`` (runs/release_1_2.rst): the numbered ones ran some checks alone (``--only``), and the first
+spare base and metal revision failed the slew limit at ss and the second spare base the clock-pin
+slew at tt.
 
 Slack is at ss with 0.3 ns of setup uncertainty, hold at ff. Placement slack is after the
 placement's setup repair from commit cea2d57 on, with ideal clocks; before it, and at 8b88e62, it

@@ -53,3 +53,21 @@ bormio_cmp_native,setup_slack_ns,0.117382
 bormio_cmp_native,synth_cells,93314
 bormio_cmp_native,timed_endpoints,121005
 bormio_cmp_native,wire_length_um,6.78068e+06
+bormio_cmp_spare,bench_cycles,26270
+bormio_cmp_spare,bench_display_latency_cycles,12
+bormio_cmp_spare,bench_display_pixels_per_cycle,1
+bormio_cmp_spare,bench_reencode_cycles_per_block,3
+bormio_cmp_spare,cell_area_um2,1.58695e+06
+bormio_cmp_spare,core_area_um2,6.65002e+06
+bormio_cmp_spare,die_area_um2,6.75713e+06
+bormio_cmp_spare,die_aspect,1.5
+bormio_cmp_spare,excepted_endpoints,1496
+bormio_cmp_spare,exceptions,13
+bormio_cmp_spare,hold_slack_ns,0.096156
+bormio_cmp_spare,max_delays_ns,30
+bormio_cmp_spare,period_ns,10
+bormio_cmp_spare,power_mw,186.349
+bormio_cmp_spare,setup_slack_ns,0.145711
+bormio_cmp_spare,synth_cells,92934
+bormio_cmp_spare,timed_endpoints,121152
+bormio_cmp_spare,wire_length_um,6.70578e+06
