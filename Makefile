@@ -365,7 +365,7 @@ SIGNOFF_NATIVE_SCRIPTS = native-banned-negative native-handoff native-checks
 SIGNOFF_SPARE_CONFIG = signoff/bormio_cmp_spare.toml
 SIGNOFF_SPARE_SCRIPTS = spare-checks
 SIGNOFF_METAL_CONFIG = signoff/bormio_cmp_metal.toml
-SIGNOFF_METAL_SCRIPTS = bench-revision-negative metal-checks
+SIGNOFF_METAL_SCRIPTS = bench-revision-negative metal-paths-negative metal-checks
 SIGNOFF_LAYOUTS ?= frozen eco native spare metal
 
 signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds) \

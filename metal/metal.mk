@@ -51,9 +51,9 @@ $(METAL_DIR)/3_final.gds: $(METAL_DIR)/3_final.odb flow/gds.py
 METAL_FINAL = $(METAL_DIR)/3_final
 METAL_MEASURE_DIR = $(METAL_DIR)/checks
 METAL_SCRIPTS = metal-banned metal-check-floorplan metal-scan-flush metal-clock-tree-report metal-dout-load \
-                metal-xprop-rtl metal-xprop metal-equivalence metal-handoff metal-clock-tree-paths
+                metal-xprop-rtl metal-xprop metal-equivalence metal-handoff metal-clock-tree-paths metal-paths
 
-.PHONY: metal-checks $(METAL_SCRIPTS)
+.PHONY: metal-checks metal-paths-negative $(METAL_SCRIPTS)
 
 metal-checks:
 	status=0; for step in $(METAL_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
@@ -111,3 +111,18 @@ runs/bormio_cmp_metal_layout.png: $(METAL_FINAL).gds spare/picture_regions.py fl
 	python3 spare/picture_regions.py $(METAL_FINAL).def --out $(METAL_DIR)/picture_islands.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(METAL_DIR)/picture_islands.def PICTURE_PNG=$@ PICTURE_RESOLUTION=5 \
 	  PICTURE_HIDDEN_LAYERS="li1 met1 met4 met5" openroad -no_splash -exit flow/picture.tcl > $(METAL_DIR)/picture.log 2>&1
+
+# NEW PATHS
+# Setup and hold slack into the change's four endpoints and the worst slew on its changed nets, in
+# both modes at every corner with the scaled rules.
+metal-paths: $(METAL_FINAL).gds
+	mkdir -p $(METAL_MEASURE_DIR)
+	$(KIT_ECO_RULES_ENV) $(MEASURE) metal/paths.py $(METAL_FINAL).def --plan $(METAL_DIR)/plan.tcl \
+	  --report $(METAL_MEASURE_DIR)/paths.rpt
+
+# The report must fail on the same layout held to a slew limit that the new nets cannot meet.
+metal-paths-negative: $(METAL_FINAL).gds
+	mkdir -p $(METAL_MEASURE_DIR)/negative
+	! $(KIT_ECO_RULES_ENV) $(MEASURE) metal/paths.py $(METAL_FINAL).def --plan $(METAL_DIR)/plan.tcl --corners slow \
+	  --max-slew 0.05 --report $(METAL_MEASURE_DIR)/negative/paths.rpt > $(METAL_MEASURE_DIR)/negative/paths.log 2>&1
+	grep '^FAIL .*: slew ' $(METAL_MEASURE_DIR)/negative/paths.rpt
