@@ -30,7 +30,7 @@ $(SPARE_REACH): spare/reach.py $(KIT_ECO_SETRC)
 # MAPPING ONTO THE SPARES
 metal-plan: $(METAL_DIR)/plan.tcl
 
-$(METAL_DIR)/plan.sha: $(SPARE_DIR)/3_final.gds FORCE
+$(METAL_DIR)/plan.sha: $(SPARE_DIR)/3_final.gds $(SPARE_REACH) FORCE
 	$(call stamp,$(SPARE_DIR)/3_final.def metal/plan.py metal/metal.tcl $(SPARE_REACH) $(LAYOUT_INPUTS))
 
 $(METAL_DIR)/plan.tcl: $(METAL_DIR)/plan.sha $(SPARE_REACH)
