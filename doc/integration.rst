@@ -81,8 +81,8 @@ scaled rules (commit ac39b7d). Its tree reaches every tap through the same buffe
 and its leaf trees are balanced by levels and one trim buffer a branch. The latest registers are
 the band's, and the south-east taps lie 4.6 mm of wire from the pin. At ss its mean ``clk`` arrival
 is 0.12 ns and its latest 0.47 ns earlier than the ECO layout's, and its port registers lie within
-0.25 ns of their mean in sign-off. It is not signed off (see the README), so the ECO layout stays the one to
-integrate. A chip that integrates the native layout must balance its tree again against these
+0.25 ns of their mean in sign-off. It is not signed off (see the README), so it is not the
+layout to integrate. A chip that integrates the native layout must balance its tree again against these
 figures, because every port budget counts from the mean arrival.
 
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
@@ -141,13 +141,14 @@ Physical view
 Hand-off views
 --------------
 
-The block exists as three layouts. The frozen block is the signed-off layout of the original kit. The
+The block exists as five layouts. The frozen block is the signed-off layout of the original kit. The
 ECO layout takes the foundry's late kit update (no dlygate, dlymetal or drive-16 cell, and 12% more
 wire capacitance on met1 to met3 and 8% on met4 and met5) by ECO on the frozen block, with the same
 ports, pins, pin order, outline and logic. The native layout of release 1.1 builds the same RTL on
 the updated kit from synthesis on, with the same ports, pins, pin order and outline and a new
-clock insertion. The ECO layout is the one to integrate, and the ECO and native views are
-extracted with the scaled rules. ``make handoff`` collects the frozen block's views under
+clock insertion. The spare base and the metal revision of release 1.2 follow below. The metal
+revision is the one to integrate, and every view but the frozen block's is extracted with the
+scaled rules. ``make handoff`` collects the frozen block's views under
 ``build/handoff/``, ``make kit-eco-handoff`` the ECO layout's under ``build/handoff_kit_eco/`` and
 ``make native-handoff`` the native layout's under ``build/handoff_native/``, with the same names.
 The native pin list equals release 1.0's byte for byte, which ``make native-handoff`` checks:
@@ -174,7 +175,9 @@ Release 1.2: spare cells and the metal revision
 
 Release 1.2 has two layouts on the ECO layout's base. The spare base adds 99 islands of spare
 cells on former fill sites and changes nothing else in the base layers. The metal revision takes
-the frame event on those spares in metal and via layers alone. Both keep the ECO layout's ports,
+the frame event on those spares in metal and via layers alone. Release 1.2 is commit 5cbc67b, and
+from it on the metal revision is the layout to integrate, with its views from ``make
+metal-handoff``. Both keep the ECO layout's ports,
 pins, pin order and outline, and their pin lists equal release 1.0's byte for byte (``make
 spare-handoff`` and ``make metal-handoff`` check it and write the views under
 ``build/handoff_spare/`` and ``build/handoff_metal/``).

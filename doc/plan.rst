@@ -833,8 +833,8 @@ pin would be an interface change.
 Release 1.2: spare cells and a metal revision
 ---------------------------------------------
 
-The ECO layout is the one to integrate, and it has no spare cells, so a change of function after
-its masks would need every layer again. Release 1.2 puts spare cells into the ECO layout's base
+The ECO layout, the layout to integrate until this release, has no spare cells, so a change of
+function after its masks would need every layer again. Release 1.2 puts spare cells into the ECO layout's base
 layers (the spare base) and then takes one change of function on them in metal and via layers
 alone (the metal revision). The change adds the FRAME_START event, EVENTS bit 8, and its enable,
 IRQ_EN bit 8, as given in the interface specification (doc/interface.rst, section "Frame start
@@ -994,3 +994,11 @@ takes each pin off its tie net and onto its new net, and routes only the changed
 scaled rules. Sign-off's [frozen] table holds the base layers, ports, pins, pin order and outline
 against the spare base, with no exception, and files.synth is the RTL with the define synthesized
 again with the flow's settings.
+
+Release
+~~~~~~~
+
+Release 1.2 is commit 5cbc67b. From a clean clone of it, ``make signoff`` rebuilt both layouts with
+the recorded digests and ran ``signoff run --release`` on the spare base and the metal revision,
+and the project's scripts passed on both (runs/release_1_2.rst). The metal revision therefore
+replaces the ECO layout as the layout to integrate.

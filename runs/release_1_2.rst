@@ -22,6 +22,10 @@ Project scripts, spare base            b60bf88  ``make spare-checks``
 Project scripts, metal revision        b60bf88  ``make metal-checks``, ``make metal-paths-negative``
 Function checks, metal design file     b60bf88  ``make signoff-function-metal`` in a clean clone
 CI, clean clone, empty HOME            0b68484  ``.ci/run``
+Clean clone, first attempt             793fedc  ``make signoff SIGNOFF_LAYOUTS="spare metal" SIGNOFF_FLAGS=--release``
+Project scripts, both layouts          5cbc67b  ``make spare-checks metal-checks`` in that clone
+Release runs, clean clone              5cbc67b  ``make signoff SIGNOFF_LAYOUTS="spare metal" SIGNOFF_FLAGS=--release``
+CI, clean clone, empty HOME            5cbc67b  ``.ci/run``
 =====================================  =======  ===========================================
 
 The layouts that the whole runs and the scripts read were built with the scripts of commit 9060e42
@@ -180,18 +184,75 @@ Metal revision (``build/signoff/metal``)::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS bormio_cmp_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
+Release runs
+------------
+
+The first clean clone (commit 793fedc, empty build folder) built synthesis, the frozen flow, the
+kit-update ECO and the spare base, and then stopped at the metal plan. Its stamp hashes the slew
+reach table, which was a prerequisite of the plan but not of the stamp, so in a clean build the
+table did not exist yet when the stamp was written. The working build had the table from an
+earlier ``make spare-reach``, which hid the fault. Commit 5cbc67b adds the prerequisite. In the
+same clone, ``make metal`` then built the metal revision, and ``make spare-checks metal-checks
+bench-revision-negative metal-paths-negative`` passed.
+
+A second clone of 5cbc67b, again with an empty build folder, ran ``make signoff
+SIGNOFF_LAYOUTS="spare metal" SIGNOFF_FLAGS=--release`` on 8 threads. It rebuilt every stage and
+gave these digests (sha256, first 16 digits):
+
+=============================  ================  ======================================
+Output                         Clean clone       Recorded
+=============================  ================  ======================================
+Frozen final DEF               f148db078226d1fc  release 1.0 (f148db07...)
+ECO final DEF                  4d24797d79c91829  release 1.0 (4d24797d...)
+Spare base final DEF           62a6b9d06bf2d90c  whole run on 776d987 (62a6b9d06bf2)
+Metal revision final DEF       527249654056163f  whole run on b60bf88 (527249654056)
+Metal synthesis netlist        ce0d064c5911e293  working build of b60bf88
+=============================  ================  ======================================
+
+``signoff run --release`` then passed on both configurations, and the record check found every
+figure equal to the recorded run's in runs/signoff.csv:
+
+Spare base (``build/signoff/spare``, drc last at 3,845 s)::
+
+    PASS  frozen       7 of 7 items passed, 884 s
+            note: logic: frozen.except allows 224 changes
+    PASS  power        4 of 4 items passed, 1370 s
+    PASS  lvs          11 of 11 items passed, 2227 s
+    PASS  drc          3 of 3 items passed, 3845 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bormio_cmp_spare: 31 passed; not applicable: rebuilt, levels, faults
+
+Metal revision (``build/signoff/metal``, drc last at 4,721 s)::
+
+    PASS  equiv        6 of 6 items passed, 1094 s
+    PASS  frozen       5 of 5 items passed, 1099 s
+    PASS  power        4 of 4 items passed, 1619 s
+    PASS  rtl          7 of 7 items passed, 2627 s
+    PASS  drc          3 of 3 items passed, 4721 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS bormio_cmp_metal: 31 passed; not applicable: rebuilt, levels, faults
+
+The project's scripts ran after each release run in the same make: for the spare base the
+[frozen] exception list, banned count, floorplan check, scan flush, clock-tree report, dout load,
+four-state reset simulation, routed equivalence and hand-off views; for the metal revision the
+same with the RTL with the define, the clock-tree paths, the new paths and the negative cases of
+the bench's revision check and the new paths. Every one passed (the make ended with status 0),
+with the same results as the working build: no banned instance, scan flush 8 of 8 chains with
+0 mismatches, dout load 3.57 and 5.25 fF, four-state simulation and routed equivalence
+EQUIVALENT on both netlists, pin lists equal to release 1.0's, and the new paths at +1.854 ns of
+setup and 0.419 ns of slew at ss.
+
 Not run or open
 ---------------
 
-- ``signoff run --release`` on both configurations was not run: the two whole ``--record`` runs
-  took about 70 minutes each on this machine, and two more did not fit in this work's time. Release
-  1.2 is therefore not released and the ECO layout stays the one to integrate.
-- ``make signoff`` over the five configurations from a clean clone was not run (it rebuilds
-  every layout and runs five whole sign-offs). The two new configurations and their scripts ran
-  one by one as listed above.
-- The spare base's own scripts ran on the layout of commit 9060e42 with the make rules of
-  b60bf88, and the function checks of ``design_metal.json`` in a clean clone of b60bf88.
+- ``make signoff`` from the release clone ran the spare and metal configurations only. The frozen
+  and ECO configurations last ran whole with the release bars at release 1.0 (commit c0cded5), and
+  the clone rebuilt both layouts with the same DEF digests. All five configurations from one clone
+  take about six hours here and were not run together.
 - CI on a clean clone of 0b68484 passed (22 steps) but took 47 minutes with a sign-off run
-  sharing the machine, over its 30-minute aim.
+  sharing the machine, over its 30-minute aim. On a clean clone of the release commit 5cbc67b it passed again (22
+  steps, 0 failed) in 45 minutes, beside the metal revision's release run.
 - The figures that rest on the SRAMs' typical-only views (power, IR drop, half-cycle reads) are
   estimates, as for the ECO layout.

@@ -57,7 +57,10 @@ native 2, flow          ac39b7d  routed ECO  +0.103      0         +0.051     0 
 sign-off, spare 1       d39a0e8  spare base  +0.146      n/a       +0.094     n/a       n/a       n/a
 sign-off, metal 1       d3dcb1e  metal       +0.145      n/a       +0.094     n/a       n/a       n/a
 sign-off, spare 2       f3d6144  spare base  +0.146      n/a       +0.094     n/a       n/a       n/a
-sign-off, spare         9060e42  spare base  +0.146      n/a       +0.096     n/a       0         4.814
+sign-off, spare         776d987  spare base  +0.146      n/a       +0.096     n/a       0         4.814
+sign-off, metal         b60bf88  metal       +0.146      n/a       +0.096     n/a       0         4.814
+release, spare          5cbc67b  spare base  +0.146      n/a       +0.096     n/a       0         4.814
+release, metal          5cbc67b  metal       +0.146      n/a       +0.096     n/a       0         4.814
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
@@ -104,6 +107,8 @@ Records
 - The ECO census of the frozen layout: frozen_margins.rst.
 - The late kit update taken by ECO, its set-up, rounds and sign-off: kit_eco.rst.
 - Release 1.0, both configurations with the release bars on commit c0cded5: release_1_0.rst.
+- Release 1.2, the spare base and the metal revision, with their release runs on commit 5cbc67b:
+  release_1_2.rst.
 
 Trial placement
 ---------------
