@@ -238,9 +238,9 @@ The project's scripts ran after each release run in the same make: for the spare
 [frozen] exception list, banned count, floorplan check, scan flush, clock-tree report, dout load,
 four-state reset simulation, routed equivalence and hand-off views; for the metal revision the
 same with the RTL with the define, the clock-tree paths, the new paths and the negative cases of
-the bench's revision check and the new paths. Every one passed (the make ended with status 0),
-with the same results as the working build: no banned instance, scan flush 8 of 8 chains with
-0 mismatches, dout load 3.57 and 5.25 fF, four-state simulation and routed equivalence
+the bench's revision check and the new paths. Every one passed, and make reported no failed
+step. The results equal the working build's: no banned instance, scan flush of 8 chains with 0
+mismatches, dout load 3.57 and 5.25 fF, four-state simulation passed and routed equivalence
 EQUIVALENT on both netlists, pin lists equal to release 1.0's, and the new paths at +1.854 ns of
 setup and 0.419 ns of slew at ss.
 
@@ -252,7 +252,7 @@ Not run or open
   the clone rebuilt both layouts with the same DEF digests. All five configurations from one clone
   take about six hours here and were not run together.
 - CI on a clean clone of 0b68484 passed (22 steps) but took 47 minutes with a sign-off run
-  sharing the machine, over its 30-minute aim. On a clean clone of the release commit 5cbc67b it passed again (22
-  steps, 0 failed) in 45 minutes, beside the metal revision's release run.
+  sharing the machine, over its 30-minute aim. On a clean clone of the release commit 5cbc67b
+  it passed again (22 steps, 0 failed) in 45 minutes, beside the metal revision's release run.
 - The figures that rest on the SRAMs' typical-only views (power, IR drop, half-cycle reads) are
   estimates, as for the ECO layout.
