@@ -253,6 +253,8 @@ Not run or open
   take about six hours here and were not run together.
 - CI on a clean clone of 0b68484 passed (22 steps) but took 47 minutes with a sign-off run
   sharing the machine, over its 30-minute aim. On a clean clone of the release commit 5cbc67b
-  it passed again (22 steps, 0 failed) in 45 minutes, beside the metal revision's release run.
+  it passed again (22 steps, 0 failed) in 45 minutes, beside the metal revision's release run,
+  and on a clean clone of 472994d (records only) in 50 minutes with the machine otherwise idle.
+  The function checks of the two design files take 11 minutes each.
 - The figures that rest on the SRAMs' typical-only views (power, IR drop, half-cycle reads) are
   estimates, as for the ECO layout.
