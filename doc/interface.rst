@@ -108,6 +108,11 @@ scan_in     in   8     chain inputs
 scan_out    out  8     chain outputs (low in functional mode before stitching)
 ==========  ===  ====  =============================================================
 
+Release 1.3 is a speed grade of the metal revision with ``clk`` at 111.1 MHz (9.0 ns). Everything on
+this page holds for it cycle for cycle, including the fetch schedule and the map-change window. The
+port timing budgets stay in nanoseconds. The interface leaves the timing of the re-encoder's reads
+and write-backs free, and the grade keeps the metal revision's timing for them.
+
 Registers
 ---------
 

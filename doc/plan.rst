@@ -1002,3 +1002,158 @@ Release 1.2 is commit 5cbc67b. From a clean clone of it, ``make signoff`` rebuil
 the recorded digests and ran ``signoff run --release`` on the spare base and the metal revision,
 and the project's scripts passed on both (runs/release_1_2.rst). The metal revision therefore
 replaces the ECO layout as the layout to integrate.
+
+Release 1.3: a 111 MHz speed grade
+----------------------------------
+
+The same timing controller also drives a 90 Hz variant of the panel. At 1920x1080 and 90 Hz with
+reduced blanking (2,000 clocks a line, about 1,127 lines a frame) each 960-column half takes
+about 101.4 Mpixel/s, over the 100 MHz block's one pixel a cycle. Release 1.3 is a second speed
+grade of the block with ``clk`` at 9.0 ns (111.1 MHz), 9.6% over that rate. It is a new layout on
+the updated kit from synthesis on, in the same slot of the controller. The metal revision of
+release 1.2 stays the layout to integrate for the 60 Hz product, and every earlier build stays as
+it is.
+
+The grade is built from ``design_fast.json``, which sets ``CMP_FRAME_EVENT`` and
+``CMP_FAST_GRADE``. ``make fast`` builds it in ``build/fast/`` and ``make fast-handoff`` writes its
+views. Its functional constraints (``constraints/fast/``) are release 1.2's with the 9.0 ns
+period. Sign-off reads ``signoff/bormio_cmp_fast.toml``.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+- Function: the metal revision's, FRAME_START included, cycle for cycle at the ports and
+  registers. The interface leaves the timing of the re-encoder's reads and write-backs free, and
+  the grade may use that freedom, but this build does not (below).
+- 12 cycles of display latency and one pixel a cycle, since the controller's sync and sensing
+  timing are matched in cycles. K = 3, and the re-encoder takes one block every 3 cycles.
+- ID, which reads the same as on every release.
+- The bench of release 1.2, which judges the grade's design file unchanged. A check that the grade
+  fails stays in as a listed miss.
+- The slot: outline, pins, their order and shapes, the clock pins' places, and the power grid with
+  its met5 strap ends on the east and west edges (1.6 um wide at a 27.2 um pitch), which are the
+  block's power pins where the chip grid joins it. Macro placement, regions and the clock tree may
+  change where a report gives the reason.
+- Every other target of the native build: 0.3 ns setup and 50 ps hold uncertainty, 5% OCV, hold
+  at ff, APB at 50 MHz asynchronous, scan shift at 25 MHz, eight chains within 2%, signals on met1
+  to met5 and the grid on met4 and met5, 3% static drop, no dlygate, dlymetal or drive-16 cell,
+  and the scaled capacitance at every stage. The grade has no area or power goal.
+- The port budgets in nanoseconds (pixel in 4.0, drive out 4.5, AXI 5.0 both ways, sense 4.0,
+  APB 10.0, scan and interrupt 5.0 ns), because the hub's clock-to-output and wires do not shrink
+  with this block's clock. Each port path therefore gives up the whole 1.0 ns, and a port path
+  must start or end at a register by its pin. The crossing and reset bounds keep their 10.0 ns.
+
+``make``, ``make kit-eco``, ``make spare`` and ``make metal`` keep their release digests, and
+``design.json`` and ``design_metal.json`` synthesize to the same netlists as before, since every
+change sits behind ``CMP_FAST_GRADE``.
+
+Stage budget
+~~~~~~~~~~~~
+
+At ss with the scaled rules a scan flop's clock-to-output and setup take about 1.1 ns, the
+uncertainty 0.3 ns and the late and early derates about 0.35 ns on a stage, which leaves about
+7.2 ns of the 9.0 ns for logic and wire, against 8.0 ns at 10 ns. A stage holds at most four adder
+levels, and three where its wires run over 1 mm. The SRAMs' half-cycle reads have 4.5 ns. They
+kept about 3.6 ns of slack at 5.0 ns with the 10% derate on the macros' typical view, so they are
+not the limit.
+
+Growth budget
+~~~~~~~~~~~~~
+
+The floorplan check holds the synthesized scan netlist to 57% of the 2.264 mm2 that the macros and
+their rings leave free. The trial synthesis of ``design_fast.json`` at 9.0 ns, before any RTL
+change, fills 1.252 mm2, 55.3% (``make fast-synth``, the trial in runs/fast.rst). That leaves
+about 38,500 um2 under 57%, about 1,460 scan flops of 26.3 um2, more than the 15,500 um2 that the
+native netlist left, because the trial's netlist is 22,600 um2 smaller.
+
+The cuts named for the re-encoder on the 100 MHz layouts were about 176 flops a candidate through
+the inverse stage (528 for K = 3) and 224 across ``decoded`` to ``difference``, about 19,800 um2
+before sizing. They would fit, but the trial's table (runs/fast.rst) shows no re-encoder class that
+needs a cut once placement repairs to its gate. Its wire-bound classes are left to placement, and
+the re-encoder keeps its stages.
+
+The RTL changes that the trial's table asks for are in the display path, each at its narrowest
+point:
+
+=============================================  ==========================================  ======
+Class (from, to)                               Change                                      Flops
+=============================================  ==========================================  ======
+display control fraction to decode             each decoder registers its own fraction     +30
+``h_product``                                  and grid cell, taken a stage earlier
+display control grid cell to decode ``v_diff``                                             +10
+grid reader weight to decode ``step_low``,     each decoder registers its own weight       +45
+``step_high``
+decode ``col_sign`` to ``residual``            column signs applied in stage 5, so stage   -12
+                                               6 is a plain three-term sum
+decode ``v_left_5`` to ``base``                rounding constant carried on v(i) in        +6
+                                               stage 5, so stage 6 is a two-term sum
+=============================================  ==========================================  ======
+
+That is 79 flops, about 2,100 um2, 5% of the headroom, and no stage is added. The selects are
+registered on the free-running clock, so each copy holds exactly what the shared register held.
+
+Clock tree
+~~~~~~~~~~
+
+The grade keeps the second native build's tree, built by ``native/clock_tree.tcl`` from the placed
+registers: a trunk from a clkbuf_8 at the north-west ``clk`` pin, five hubs, taps by region, gate
+copies by region and leaf trees of about 850 registers, with levels and one trim a branch bringing
+the small trees to the large ones' delay. It is the only tree of the three native attempts that
+met port skew (0.203 ns) and the clock-pin slew, and the 4.6 mm from the pin to the south-east
+registers stays. Power has no bound in this grade, so its 8.7 mW of levels stays.
+
+Its cost at 9.0 ns, estimated before it is built:
+
+- Derate on the arms that launch and capture do not share: 5% late and early on each, about
+  0.19 ns for two registers of one tap (1.9 ns of leaf tree each) and about 0.55 ns across hubs
+  (5.6 ns each below the feed).
+- Port paths: each budget counts from the register nearest the mean arrival, and a port register
+  may sit up to the 0.5 ns of sign-off's spread from it.
+- Clock-gating checks: an enable has the period less the uncertainty and the copy's setup, less
+  the leaf tree of 1.4 to 1.9 ns and about 0.4 ns of derates, about 6.2 ns, against about 3 ns for
+  the re-encoder's enable over 1.9 mm.
+
+The native builds lost 0.41 to 0.46 ns of setup from placement to sign-off, so placement must leave
+at least +0.45 ns with ideal clocks before the tree is built.
+
+``make fast-tree-estimate`` gives the hub tree on the grade's placed registers: trunk 2.60 ns,
+feed 2.98 ns, hubs 5.28 ns, taps 6.70 ns and the latest register at 8.60 ns at ss, with 48.2 mm of
+distribution wire in 151 cells. The second native build measured 8.49 ns latest and 1.30 ns of
+skew with the same construction on the same floorplan, so the estimate for the grade is 8.6 ns
+latest and 1.3 ns skew at ss. Its clock power at 100 MHz was 27.4 mW, about 30.4 mW at 111.1 MHz.
+
+The grade's clock-tree report (``make fast-clock-tree-report``) holds:
+
+- sink clock-pin slew at most 0.5 ns at every corner, in both modes
+- register clock-pin slew under 150 ps at tt
+- each port register within 0.5 ns of the mean register arrival of ``clk``
+- the latest register arrival and the skew of ``clk`` at ss within 0.3 ns of 8.6 and 1.3 ns
+
+Release 1.1's aims of 7.5 ns and 0.5 ns are not targets of this grade, which misses them by
+construction on this floorplan.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Power has no locked bound. On the bench workload at tt it should be about 11% above a 100 MHz
+layout with the same tree, so about 216 mW against the second native build's 195.0 mW, with the
+clock near 30 mW. The static-drop check feeds the SRAMs at 6.7 mW a 512x32 macro and 4.5 mW a
+256x32 macro, scaled with their access rate, and the metal revision read 0.297% at 6.0 and
+4.0 mW, so the grade should read about 0.33% against 3%.
+
+Function checks
+~~~~~~~~~~~~~~~
+
+The locked bench judges the grade's RTL, and routed equivalence proves its netlist against that
+RTL, but neither compares the grade with the metal revision. Two checks do:
+
+- ``make fast-preprocess`` preprocesses the fetcher, AXI master, registers, APB bridge, sense
+  buffer, wrappers and top under both design files' defines, and requires the same text.
+- ``make fast-lockstep`` runs both design files' RTL on one stimulus and compares every output and
+  register every cycle while no re-encode job runs. While one runs it compares the drive outputs
+  and the registers every cycle, the job's own status bits and events in order of value, and the
+  AXI transactions in order and content. The stimulus places MAP_BASE writes on both sides of
+  each row of the interface's map-change table.
+
+Each has a negative case that must fail: a fetcher changed under ``CMP_FAST_GRADE``, and a fetch
+schedule one edge late.
