@@ -44,6 +44,21 @@ module cmp_decode #(
     .gated_clk   (decode_clk)
   );
 
+`ifdef CMP_FAST_GRADE
+  // LOCAL SELECTS
+  // This grade takes the grid cell, fraction and vertical weight one stage early and registers them
+  // here on the free-running clock, so each decoder has its own copy beside its logic.
+  logic [1:0] grid_cell_q;
+  logic [5:0] fraction_q;
+  logic [8:0] vert_weight_q;
+
+  always_ff @(posedge clk) begin
+    grid_cell_q   <= grid_cell;
+    fraction_q    <= fraction;
+    vert_weight_q <= vert_weight;
+  end
+
+`endif
   // VERTICAL INTERPOLATION
 
   logic signed [10:0] grid_point;
@@ -71,8 +86,13 @@ module cmp_decode #(
 
     if (vert_multiply) begin
       point_base_b <= point_base;
+`ifdef CMP_FAST_GRADE
+      step_low     <= point_step * $signed({1'b0, vert_weight_q[4:0]});
+      step_high    <= point_step * $signed({1'b0, vert_weight_q[8:5]});
+`else
       step_low     <= point_step * $signed({1'b0, vert_weight[4:0]});
       step_high    <= point_step * $signed({1'b0, vert_weight[8:5]});
+`endif
     end
 
     if (vert_write) begin
@@ -104,8 +124,13 @@ module cmp_decode #(
       coef5 <= 11'($signed(code[31:28])) <<< q;
     end
 
+`ifdef CMP_FAST_GRADE
+    v_left <= slot[grid_cell_q];
+    v_diff <= 21'(slot[grid_cell_q + 2'd1]) - 21'(slot[grid_cell_q]);
+`else
     v_left <= slot[grid_cell];
     v_diff <= 21'(slot[grid_cell + 2'd1]) - 21'(slot[grid_cell]);
+`endif
   end
 
   // STAGE 5: ROW TERMS, HORIZONTAL PRODUCT
@@ -117,13 +142,47 @@ module cmp_decode #(
   logic signed [16:0] sum_rows;          // L0 + H(1,r) L2 + H(2,r) L3
   logic signed [16:0] sum_cols;          // L1 + H(1,r) L4
   logic signed [16:0] term_col2;         // L5
-  logic               col_sign1;
-  logic               col_sign2;
   logic signed [26:0] h_product;
-  logic signed [19:0] v_left_5;
 
   assign row_sign1 = !row[1];
   assign row_sign2 = (row[1] == row[0]);
+
+`ifdef CMP_FAST_GRADE
+  // The column signs are applied here, so that stage 6 is a plain sum of three terms. The base's
+  // rounding constant 4096 rides on v(i) as 64 << 6.
+  logic               col_sign1;
+  logic               col_sign2;
+  logic signed [20:0] v_left_5;          // v(i) + 64
+
+  assign col_sign1 = !column[1];
+  assign col_sign2 = (column[1] == column[0]);
+
+  always_ff @(posedge decode_clk) begin
+    sum_rows  <= 17'(coef0) + (row_sign1 ? 17'(coef2) : -17'(coef2))
+                            + (row_sign2 ? 17'(coef3) : -17'(coef3));
+    sum_cols  <= (col_sign1 ? 17'(coef1) : -17'(coef1))
+               + ((col_sign1 == row_sign1) ? 17'(coef4) : -17'(coef4));
+    term_col2 <= col_sign2 ? 17'(coef5) : -17'(coef5);
+    h_product <= 27'(v_diff) * $signed({1'b0, fraction_q});
+    v_left_5  <= 21'(v_left) + 21'sd64;
+  end
+
+  // STAGE 6: RESIDUAL, BASE
+
+  logic signed [16:0] residual;
+  logic signed [26:0] h_sum;
+  logic signed [13:0] base;
+
+  assign h_sum = (27'(v_left_5) <<< 6) + h_product;
+
+  always_ff @(posedge decode_clk) begin
+    residual <= sum_rows + sum_cols + term_col2;
+    base     <= 14'(h_sum >>> 13);
+  end
+`else
+  logic               col_sign1;
+  logic               col_sign2;
+  logic signed [19:0] v_left_5;
 
   always_ff @(posedge decode_clk) begin
     sum_rows  <= 17'(coef0) + (row_sign1 ? 17'(coef2) : -17'(coef2))
@@ -149,6 +208,7 @@ module cmp_decode #(
                          + (col_sign2 ? term_col2 : -term_col2);
     base     <= 14'(h_sum >>> 13);
   end
+`endif
 
   // STAGE 7: SUM, SATURATE
 

@@ -244,10 +244,18 @@ module cmp_display_ctrl (
   logic [11:2] comp_pipe;
   logic [3:2]  load_pipe;
   logic [1:0]  advance_pipe [2:3];
+`ifdef CMP_FAST_GRADE
+  logic [1:0]  grid_cell_pipe [2:2];
+`else
   logic [1:0]  grid_cell_pipe [2:3];
+`endif
   logic [1:0]  row_pipe [2:4];
   logic [1:0]  column_pipe [2:4];
+`ifdef CMP_FAST_GRADE
+  logic [5:0]  fraction_pipe [2:3];
+`else
   logic [5:0]  fraction_pipe [2:4];
+`endif
   logic [5:0]  neutral_pipe [2:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,7 +280,9 @@ module cmp_display_ctrl (
 
   always_ff @(posedge clk) begin
     grid_cell_pipe[2] <= x[7:6];
+`ifndef CMP_FAST_GRADE
     grid_cell_pipe[3] <= grid_cell_pipe[2];
+`endif
     row_pipe[2]      <= y[1:0];
     column_pipe[2]   <= x[1:0];
     fraction_pipe[2] <= x[5:0];
@@ -280,18 +290,29 @@ module cmp_display_ctrl (
     for (int s = 3; s <= 4; s++) begin
       row_pipe[s]      <= row_pipe[s-1];
       column_pipe[s]   <= column_pipe[s-1];
+`ifndef CMP_FAST_GRADE
       fraction_pipe[s] <= fraction_pipe[s-1];
+`endif
     end
+`ifdef CMP_FAST_GRADE
+    fraction_pipe[3] <= fraction_pipe[2];
+`endif
     for (int s = 3; s <= 6; s++) begin
       neutral_pipe[s] <= neutral_pipe[s-1];
     end
   end
 
   assign block_load   = load_pipe[3];
+`ifdef CMP_FAST_GRADE
+  // Each decoder registers its own copy of the grid cell and the fraction, one stage later.
+  assign grid_cell    = grid_cell_pipe[2];
+  assign fraction     = fraction_pipe[3];
+`else
   assign grid_cell    = grid_cell_pipe[3];
+  assign fraction     = fraction_pipe[4];
+`endif
   assign row          = row_pipe[4];
   assign column       = column_pipe[4];
-  assign fraction     = fraction_pipe[4];
   assign neutral      = neutral_pipe[6];
   assign grid_advance = (state == ACTIVE) ? advance_pipe[3] : 2'd0;
 

@@ -127,7 +127,11 @@ module cmp_grid_reader (
   logic [4:0] bottom_delay;
   logic [2:0] renc_delay;
   logic [2:0] renc_sel_delay;
+`ifdef CMP_FAST_GRADE
+  logic [8:0] weight_delay [3];
+`else
   logic [8:0] weight_delay [4];
+`endif
   logic [1:0] slot_delay [5];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +151,9 @@ module cmp_grid_reader (
     weight_delay[0] <= weight;
     weight_delay[1] <= weight_delay[0];
     weight_delay[2] <= weight_delay[1];
+`ifndef CMP_FAST_GRADE
     weight_delay[3] <= weight_delay[2];
+`endif
     slot_delay[0]   <= column[1:0];
     slot_delay[1]   <= slot_delay[0];
     slot_delay[2]   <= slot_delay[1];
@@ -158,7 +164,12 @@ module cmp_grid_reader (
   assign vert_top      = top_delay[2];
   assign vert_bottom   = bottom_delay[2];
   assign vert_multiply = bottom_delay[3];
+`ifdef CMP_FAST_GRADE
+  // Each decoder registers its own copy of the weight, one stage later.
+  assign vert_weight   = weight_delay[2];
+`else
   assign vert_weight   = weight_delay[3];
+`endif
   assign vert_write    = bottom_delay[4];
   assign vert_slot     = slot_delay[4];
 
