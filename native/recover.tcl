@@ -54,9 +54,11 @@ proc smaller_master {master} {
   return [lindex $best 1]
 }
 
+# An unconstrained pin reads INF, which would end the arithmetic below in a domain error, so it is
+# taken as the same large value as a missing one.
 proc pin_value {iterm property} {
   set value [get_property [sta::db_to_sta_pin $iterm] $property]
-  if {![string is double -strict $value]} {
+  if {![string is double -strict $value] || abs($value) >= 1e30} {
     return 1e30
   }
   return $value
