@@ -136,6 +136,75 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr start $length
 }
 
+# FLOPS AT THE SCAN PINS
+# A build that sets SCAN_PORT_ENDS starts and ends each chain at the free flop of its domain nearest
+# to its scan_in and scan_out pins, so that the port paths are short in the functional mode. The flop
+# leaves its own chain, whose last flop is checked again.
+proc pin_center {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {chains domain place taken at_end} {
+  upvar #0 domain_of domain_of
+  lassign $place px py
+  set best ""
+  set best_distance 0
+  foreach members $chains {
+    foreach inst $members {
+      if {[dict get $domain_of $inst] ne $domain || [dict exists $taken $inst]} continue
+      if {$at_end && [avoid_at_end $inst]} continue
+      lassign [center $inst] x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc move_flop {chains inst chain position} {
+  set chains [lmap members $chains { lsearch -all -inline -not -exact $members $inst }]
+  set members [lindex $chains $chain]
+  set members [expr {$position eq "end" ? [linsert $members end $inst] : [linsert $members 0 $inst]}]
+  return [lreplace $chains $chain $chain $members]
+}
+
+if {[info exists ::env(SCAN_PORT_ENDS)] && $::env(SCAN_PORT_ENDS)} {
+  set taken [dict create]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    set first [nearest_flop $chains [dict get $domain_of [lindex $members 0]] \
+               [pin_center $block "scan_in\[$chain\]"] $taken 0]
+    dict set taken $first 1
+    set chains [move_flop $chains $first $chain start]
+    set members [lindex $chains $chain]
+    set last [nearest_flop $chains [dict get $domain_of [lindex $members end]] \
+              [pin_center $block "scan_out\[$chain\]"] $taken 1]
+    dict set taken $last 1
+    set chains [move_flop $chains $last $chain end]
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    if {[dict exists $taken [lindex $members end]] || ![avoid_at_end [lindex $members end]]} continue
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![avoid_at_end $candidate] && ![dict exists $taken $candidate]} {
+        set members [lreplace $members $index $index [lindex $members end]]
+        set members [lreplace $members end end $candidate]
+        break
+      }
+    }
+    set chains [lreplace $chains $chain $chain $members]
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $chains $chain]
+    puts "scan_stitch: chain $chain [llength $members] flops from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+  }
+}
+
 # STITCHING
 proc output_net {inst name} {
   set block [$inst getBlock]
