@@ -10,7 +10,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 include tools/tools.mk
 include $(wildcard flow/settings/*.mk)
 include eco/kit_setup.mk eco/kit_eco.mk
-include native/native.mk fast/fast.mk
+include native/native.mk fast/fast.mk fast/checks.mk
 include fast/checks_function.mk tools/lockstep.mk
 include spare/spare.mk metal/metal.mk
 include tests/bench_revision.mk

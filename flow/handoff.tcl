@@ -22,7 +22,12 @@ set ::clock_tree_built 1
 
 # CONSTRAINTS
 if {$mode ne "model"} {
-  read_sdc constraints/bormio_cmp_$mode.sdc
+  set sdc constraints/bormio_cmp_$mode.sdc
+  # A speed grade names its own functional constraints.
+  if {$mode eq "func" && [info exists ::env(HANDOFF_SDC_FUNC)]} {
+    set sdc $::env(HANDOFF_SDC_FUNC)
+  }
+  read_sdc $sdc
   write_sdc $folder/bormio_cmp_$mode.sdc
   exit
 }

@@ -32,6 +32,12 @@ def arguments():
     parser.add_argument("--max-slew", type=float, default=0.5, help="ns, at every sink clock pin")
     parser.add_argument("--max-latency", type=float, help="ns, port to any sink clock pin")
     parser.add_argument("--max-skew", type=float, help="ns, among the register clock pins")
+    parser.add_argument("--max-register-slew-typical", type=float, help="ns, at every register clock pin at tt")
+    parser.add_argument("--max-port-spread", type=float,
+                        help="ns, of a port register's latency from the mean over the registers, clk in func")
+    parser.add_argument("--estimate", nargs=2, type=float, metavar=("LATEST", "SKEW"),
+                        help="ns, written estimate of clk's latest register arrival and skew in func at ss")
+    parser.add_argument("--estimate-tolerance", type=float, default=0.3)
     return parser.parse_args()
 
 
@@ -93,6 +99,46 @@ def measure(session, mode, corner, clock):
     return found
 
 
+# PORT REGISTERS
+# Registers whose data input comes from an input port, or whose output reaches an output port,
+# through buffers and inverters alone.
+
+def port_registers(session):
+    block = session.design.getBlock()
+    found = set()
+
+    def passes(inst):
+        name = inst.getMaster().getName()
+        return re.search(r"__(clk)?(buf|inv)_\d+$", name) is not None
+
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or bterm.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        input_port = bterm.getIoType() == "INPUT"
+        pending, seen = [net], set()
+        while pending:
+            net = pending.pop()
+            if net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                if input_port and not iterm.isInputSignal():
+                    continue
+                if not input_port and not iterm.isOutputSignal():
+                    continue
+                if inst.getMaster().isBlock():
+                    continue
+                if passes(inst):
+                    for other in inst.getITerms():
+                        if (other.isOutputSignal() if input_port else other.isInputSignal()) and other.getNet():
+                            pending.append(other.getNet())
+                elif inst.findITerm("CLK") is not None and (not input_port or iterm.getMTerm().getName() in ("D", "DE")):
+                    found.add(inst.getName().replace("\\", "") + "/CLK")
+    return found
+
+
 # STA'S OWN FIGURES
 
 def clock_blocks(text):
@@ -131,8 +177,9 @@ def sta_figures(session, mode, corner):
 
 # TABLE
 
-def row_figures(found, macros):
+def row_figures(found, macros, ports=frozenset()):
     registers = [times for pin, times in found.items() if pin.rsplit("/", 1)[0] not in macros]
+    register_pins = [pin for pin in found if pin.rsplit("/", 1)[0] not in macros]
     macro_pins = [times for pin, times in found.items() if pin.rsplit("/", 1)[0] in macros]
     figures = {"registers": len(registers), "macro_pins": len(macro_pins)}
     if registers:
@@ -145,6 +192,18 @@ def row_figures(found, macros):
     worst = max(found, key=lambda pin: found[pin]["slew"])
     figures["slew"] = found[worst]["slew"]
     figures["slew_pin"] = worst
+    if register_pins:
+        worst = max(register_pins, key=lambda pin: found[pin]["slew"])
+        figures["register_slew"] = found[worst]["slew"]
+        figures["register_slew_pin"] = worst
+        middle = {pin: (found[pin]["early"] + found[pin]["late"]) / 2 for pin in register_pins}
+        mean = sum(middle.values()) / len(middle)
+        at_ports = [pin for pin in register_pins if pin.replace("\\", "") in ports]
+        figures["port_registers"] = len(at_ports)
+        if at_ports:
+            farthest = max(at_ports, key=lambda pin: abs(middle[pin] - mean))
+            figures["port_spread"] = abs(middle[farthest] - mean)
+            figures["port_spread_pin"] = farthest
     return figures
 
 
@@ -166,16 +225,22 @@ def write_report(options, rows, digest):
     corners = ", ".join(f"{corner} ({library_name(os.environ[CORNERS[corner][0]]).split('__')[-1]} with "
                         f"{CORNERS[corner][2]})" for corner in options.corners)
     heads = ["mode", "corner", "clock", "registers", "latency min", "latency max", "skew",
-             "macro pins", "macro min", "macro max", "worst slew", "at pin"]
+             "macro pins", "macro min", "macro max", "worst slew", "register slew", "port spread", "at pin"]
     main = [[row["mode"], row["corner"], row["clock"], cell(row.get("registers")), cell(row.get("register_min")),
              cell(row.get("register_max")), cell(row.get("register_skew")), cell(row.get("macro_pins")),
-             cell(row.get("macro_min")), cell(row.get("macro_max")), cell(row.get("slew")), row.get("slew_pin", "-")]
+             cell(row.get("macro_min")), cell(row.get("macro_max")), cell(row.get("slew")),
+             cell(row.get("register_slew"), 4), cell(row.get("port_spread")), row.get("slew_pin", "-")]
             for row in rows]
     sta_heads = ["mode", "corner", "clock", "latency min", "latency max", "latency skew", "setup skew", "hold skew"]
     sta_rows = [[row["mode"], row["corner"], row["clock"], *(cell(row.get(key)) for key in
                  ("latency_min", "latency_max", "latency_skew", "setup_skew", "hold_skew"))] for row in rows]
     limits = ", ".join(f"{name} {'none' if value is None else f'{value:g} ns'}" for name, value in
-                       (("slew", options.max_slew), ("latency", options.max_latency), ("skew", options.max_skew)))
+                       (("slew", options.max_slew), ("latency", options.max_latency), ("skew", options.max_skew),
+                        ("register slew at tt", options.max_register_slew_typical),
+                        ("port spread", options.max_port_spread)))
+    if options.estimate:
+        limits += (f", clk latest {options.estimate[0]:g} and skew {options.estimate[1]:g} ns at ss "
+                   f"within {options.estimate_tolerance:g} ns")
     notes = [
         f"""The corners are {corners}. Each reads the parasitics extracted from the routed layout with the
         kit's rules for its RC corner. The SRAMs have a typical Liberty only, which every corner reads, so
@@ -202,7 +267,7 @@ def write_report(options, rows, digest):
 
 # MODES AND LIMITS
 
-def measure_mode(session, options, mode, macros, macro_clock_pins):
+def measure_mode(session, options, mode, macros, macro_clock_pins, ports):
     rows = []
     clocks = session.capture(f"set_mode {mode}; foreach clock [all_clocks] {{ puts [get_name $clock] }}").split()
     if not clocks:
@@ -222,7 +287,7 @@ def measure_mode(session, options, mode, macros, macro_clock_pins):
                 fail(f"{len(missing)} of {len(found)} {clock} sinks have no latency or slew in {mode}_{corner}, "
                      f"first {missing[0]}")
                 continue
-            row.update(row_figures(found, macros))
+            row.update(row_figures(found, macros, ports))
             if not row["registers"]:
                 fail(f"{clock} reaches no register in {mode}_{corner}")
     for pin in sorted(macro_clock_pins - reached):
@@ -252,6 +317,25 @@ def check_limits(rows, options):
             fail(f"{name} latency {latest:.3f} ns is over {options.max_latency:g} ns")
         if options.max_skew is not None and row.get("register_skew", 0) > options.max_skew:
             fail(f"{name} skew {row['register_skew']:.3f} ns is over {options.max_skew:g} ns")
+        grade_row = row["clock"] == "clk" and row["mode"] == "func"
+        if options.max_register_slew_typical is not None and row["corner"] == "typical" and "register_slew" in row \
+                and row["register_slew"] > options.max_register_slew_typical:
+            fail(f"{name} register clock pin slew {row['register_slew']:.4f} ns at {row['register_slew_pin']} "
+                 f"is over {options.max_register_slew_typical:g} ns")
+        if options.max_port_spread is not None and grade_row:
+            if not row.get("port_registers"):
+                fail(f"{name} has no port register")
+            elif row["port_spread"] > options.max_port_spread:
+                fail(f"{name} port register {row['port_spread_pin']} is {row['port_spread']:.3f} ns from the mean, "
+                     f"over {options.max_port_spread:g} ns")
+        if options.estimate and grade_row and row["corner"] == "slow" and "register_max" in row:
+            latest, skew = options.estimate
+            if abs(row["register_max"] - latest) > options.estimate_tolerance:
+                fail(f"{name} latest arrival {row['register_max']:.3f} ns is more than "
+                     f"{options.estimate_tolerance:g} ns from the estimate of {latest:g} ns")
+            if abs(row["register_skew"] - skew) > options.estimate_tolerance:
+                fail(f"{name} skew {row['register_skew']:.3f} ns is more than "
+                     f"{options.estimate_tolerance:g} ns from the estimate of {skew:g} ns")
 
 
 def sha256(path):
@@ -274,8 +358,9 @@ def main():
         macro_clock_pins = set(session.capture(
             "foreach pin [get_pins -of_objects [get_cells {" + " ".join(macros) + "}] -filter is_register_clock] "
             "{ puts [get_full_name $pin] }").split()) if macros else set()
+        ports = port_registers(session) if options.max_port_spread is not None else set()
         for mode in MODES:
-            rows += measure_mode(session, options, mode, macros, macro_clock_pins)
+            rows += measure_mode(session, options, mode, macros, macro_clock_pins, ports)
     except ToolError as error:
         fail(str(error))
     check_limits(rows, options)
