@@ -351,6 +351,14 @@ signoff-function:
 signoff-function-metal: $(KIT_ECO_DIR)/manifest.txt
 	signoff run signoff/bormio_cmp_metal.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function_metal
 
+# The grade's design file, with the same set-up as the metal revision's.
+signoff-function-fast: $(KIT_ECO_DIR)/manifest.txt
+	signoff run signoff/bormio_cmp_fast.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function_fast
+
+# The three design files' function checks side by side, four cores each.
+signoff-functions: $(KIT_ECO_DIR)/manifest.txt
+	$(MAKE) --no-print-directory -j 3 signoff-function signoff-function-metal signoff-function-fast SIGNOFF_CORES=4
+
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
@@ -405,4 +413,4 @@ model-test:
 ci:
 	bash scripts/ci.sh
 
-.PHONY: check-floorplan-negative check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-function-metal signoff-early signoff model-test ci
+.PHONY: check-floorplan-negative check-flow check-flow-negative clock-tree-report dout-load clock-tree-report-negative dout-load-negative equivalence equivalence-routed xprop xprop-bug scan-flush scan-flush-bug signoff-function signoff-function-metal signoff-function-fast signoff-functions signoff-early signoff model-test ci
