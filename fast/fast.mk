@@ -10,7 +10,7 @@ FAST_SYNTH_DIR = $(FAST_DIR)/synth
 FAST_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_fast.json"))["defines"]))')
 FAST_SDC_FUNC = constraints/fast/bormio_cmp_fast_func.sdc
 FAST_SDC_FLOW = constraints/fast/bormio_cmp_fast_flow.sdc
-FAST_SDC_FILES = $(FAST_SDC_FUNC) $(FAST_SDC_FLOW) $(SDC_FILES)
+FAST_SDC_FILES = $(FAST_SDC_FUNC) $(FAST_SDC_FLOW) $(FAST_SDC_PLACE) $(SDC_FILES)
 FAST_SETTINGS = fast/settings.mk native/settings.mk $(KIT_ECO_DIR)/manifest.txt
 
 # Every layout stage of the grade reads these: the native build's kit values with the grade's folder
@@ -54,7 +54,7 @@ $(FAST_DIR)/place.sha: $(FAST_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(FAST_DIR)/2_floorplan.odb $(FAST_PLACE_SCRIPT) flow/scan_stitch.tcl flow/ties.tcl flow/settings/place.mk $(FAST_LAYOUT_INPUTS))
 
 $(FAST_DIR)/3_place.odb: $(FAST_DIR)/place.sha
-	$(FAST_ENV) $(call layout,$(FAST_PLACE_SCRIPT),$(FAST_DIR)/3_place.log)
+	$(FAST_ENV) SDC_FLOW=$(FAST_SDC_PLACE) $(call layout,$(FAST_PLACE_SCRIPT),$(FAST_DIR)/3_place.log)
 
 # CLOCK TREE
 fast-cts: $(FAST_DIR)/4_cts.odb

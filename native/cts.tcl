@@ -28,8 +28,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # AREA RECOVERY
 # Cells on paths with slack to spare are sized down, which keeps the standard-cell area under
 # the layout that this one replaces. A margin stays in hand for the routed wires.
-repair_timing -recover_power $::env(NATIVE_RECOVER_PERCENT) -setup_margin $::env(NATIVE_RECOVER_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# A build with no area goal sets the share to 0 and keeps its slack.
+if {$::env(NATIVE_RECOVER_PERCENT) > 0} {
+  repair_timing -recover_power $::env(NATIVE_RECOVER_PERCENT) -setup_margin $::env(NATIVE_RECOVER_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
 clear_keepouts
 check_placement -verbose

@@ -49,13 +49,16 @@ proc read_extraction {} {
 # Cells with setup slack to spare step down in size and repair buffers that no limit needs any
 # more are taken out, on the routed layout and its extraction. Nets routed again come back a little
 # slower than their trials, so the rounds of the routed ECO run again on the result.
-source native/recover.tcl
-file mkdir $::env(FLOW_DIR)/recover
-read_extraction
-recover_area $::env(FLOW_DIR)/recover $::env(NATIVE_RECOVER_SETUP_MARGIN)
-for {set round 11} {$round <= 10 + $::env(ECO_ROUNDS)} {incr round} {
-  if {![eco_round $round]} {
-    break
+# A build with no area goal sets NATIVE_RECOVER_AREA to 0 and keeps its slack.
+if {![info exists ::env(NATIVE_RECOVER_AREA)] || $::env(NATIVE_RECOVER_AREA)} {
+  source native/recover.tcl
+  file mkdir $::env(FLOW_DIR)/recover
+  read_extraction
+  recover_area $::env(FLOW_DIR)/recover $::env(NATIVE_RECOVER_SETUP_MARGIN)
+  for {set round 11} {$round <= 10 + $::env(ECO_ROUNDS)} {incr round} {
+    if {![eco_round $round]} {
+      break
+    }
   }
 }
 
@@ -116,7 +119,20 @@ proc clock_touch_up {} {
       incr x [lindex $load 0]
       incr y [lindex $load 1]
     }
-    $copy setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+    set x [expr {$x / [llength $half]}]
+    set y [expr {$y / [llength $half]}]
+    # A build that sets NATIVE_COPY_REACH keeps the copy within that many microns of the cell, on
+    # the way to its loads, so that the net above does not take the wire to the far half.
+    if {[info exists ::env(NATIVE_COPY_REACH)]} {
+      lassign [$inst getLocation] origin_x origin_y
+      set reach [ord::microns_to_dbu $::env(NATIVE_COPY_REACH)]
+      set distance [expr {abs($x - $origin_x) + abs($y - $origin_y)}]
+      if {$distance > $reach} {
+        set x [expr {$origin_x + int(($x - $origin_x) * double($reach) / $distance)}]
+        set y [expr {$origin_y + int(($y - $origin_y) * double($reach) / $distance)}]
+      }
+    }
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     lappend touched $net $copy_net [[$inst findITerm A] getNet]
     incr copies

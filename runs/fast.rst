@@ -98,3 +98,51 @@ bus of registers (``axi_wready`` to 64 data registers, ``sns_last``). Neither ca
 The scan ports lose most: the last flop of chain 7 and the first flops of the southern chains are
 up to 5.6 mm of wire from the north pins, so the grade ends and starts each chain at a flop beside
 its pins. The AXI and sense inputs are left to placement, which now repairs to 0.5 ns.
+
+Attempts
+--------
+
+Attempt 1: display path, placement margin, scan ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes of the growth budget (commit df0b8f1), placement repaired to 0.5 ns with ideal
+clocks, and each chain started and ended at the flop beside its scan pins (commit 266cfb4).
+
+- Synthesis: 91,615 cells, 24,523 registers (+77 on the trial), 1.254 mm2 of scan cells, 55.4%.
+- Placement: +0.900 ns with ideal clocks, against the gate's +0.45 (the trial read +0.029).
+- Tree stage: +0.187 ns after its repair and its area recovery to 0.3 ns of margin. After the tree
+  no endpoint is under zero and 145 are under +0.45 ns, worst ``write_beat`` to ``axi_wdata``
+  (+0.040 ns).
+- Routing: 0 DRC violations, 0 antenna violations. Routed setup -0.529 ns, then the routed ECO's
+  three rounds gave +0.077 ns on the router's extraction. Its area recovery took 79,700 um2 and
+  setup to -0.045 ns, and the last rounds ended at -0.076 ns.
+- ``signoff run signoff/bormio_cmp_fast.toml --only slack,electrical`` (build/signoff/fast_a1):
+  setup -0.381 ns at ss, 159 endpoints under zero, hold +0.014 ns, and 19 clock pins over the
+  0.5 ns slew limit.
+
+The misses, from sign-off's endpoint table:
+
+==========================================================  =========  ========
+Class                                                       Endpoints  Worst
+                                                                       (ns)
+==========================================================  =========  ========
+``sns_valid`` to ``u_sense_buf.write_data_q`` (enable)      16         -0.381
+``axi_rvalid`` to ``u_axi_master.r_id_q``, ``r_last``,      23         -0.342
+``r_data``, ``r_valid_q``
+``axi_arready`` to the outstanding counters                 5          -0.330
+``axi_wready`` to ``axi_wdata``, ``axi_wstrb``, spare       107        -0.213
+data and strobes, ``axi_wlast``
+``pixel_sol`` to strip store 4                              1          -0.125
+fetcher ``store_write`` to base grids 0 and 1               3          -0.109
+sense buffer to the re-encoder's and its own gate copies    2          -0.074
+``axi_awready``, ``sns_last``                               2          -0.045
+==========================================================  =========  ========
+
+The ports lose because placement could not see their cost. With ideal clocks each input had its
+budget from the clock edge, so placement left ``u_sense_buf.write_data_q`` beside the sense-buffer
+macros, 4 mm from the ``sns_*`` pins, behind 3.5 ns of buffers, and the tree then took 0.96 ns
+between the reference pin's late arrival (8.25 ns) and the register's early arrival (7.29 ns). The
+slew misses sit on one net: the routed touch-up copied the sense buffer's leaf root in band 16
+twice and placed the second copy at its loads' centre, 480 um from the gate copy that drives both,
+and the gate copy's net then read 0.79 ns. The area recovery cost 0.12 ns of setup for area that
+the grade has no goal on.
