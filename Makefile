@@ -362,9 +362,9 @@ signoff-functions: $(KIT_ECO_DIR)/manifest.txt
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off: the command on the five configurations, the frozen block, the kit-update
-# ECO, the native build of the updated kit, the spare base and the metal revision, then the
-# project's own scripts on each layout. Every step runs, and the target fails if any of them
+# The whole sign-off: the command on the six configurations, the frozen block, the kit-update
+# ECO, the native build of the updated kit, the spare base, the metal revision and the 111 MHz
+# grade, then the project's own scripts on each layout. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_LAYOUTS can narrow it to some layouts.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
 SIGNOFF_ECO_CONFIG = signoff/bormio_cmp_eco.toml
@@ -375,12 +375,15 @@ SIGNOFF_SPARE_CONFIG = signoff/bormio_cmp_spare.toml
 SIGNOFF_SPARE_SCRIPTS = spare-checks
 SIGNOFF_METAL_CONFIG = signoff/bormio_cmp_metal.toml
 SIGNOFF_METAL_SCRIPTS = bench-revision-negative metal-paths-negative metal-checks
-SIGNOFF_LAYOUTS ?= frozen eco native spare metal
+SIGNOFF_FAST_CONFIG = signoff/bormio_cmp_fast.toml
+SIGNOFF_FAST_SCRIPTS = fast-negatives fast-checks
+SIGNOFF_LAYOUTS ?= frozen eco native spare metal fast
 
 signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds) \
          $(if $(filter native,$(SIGNOFF_LAYOUTS)),$(NATIVE_DIR)/6_final.gds) \
          $(if $(filter spare,$(SIGNOFF_LAYOUTS)),$(SPARE_DIR)/3_final.gds) \
-         $(if $(filter metal,$(SIGNOFF_LAYOUTS)),$(METAL_DIR)/3_final.gds $(METAL_SYNTH_DIR)/bormio_cmp.v)
+         $(if $(filter metal,$(SIGNOFF_LAYOUTS)),$(METAL_DIR)/3_final.gds $(METAL_SYNTH_DIR)/bormio_cmp.v) \
+         $(if $(filter fast,$(SIGNOFF_LAYOUTS)),$(FAST_DIR)/6_final.gds)
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
 	if [ -n "$(filter frozen,$(SIGNOFF_LAYOUTS))" ]; then \
@@ -402,6 +405,10 @@ signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO
 	if [ -n "$(filter metal,$(SIGNOFF_LAYOUTS))" ]; then \
 	  signoff run $(SIGNOFF_METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/metal || status=1; \
 	  for step in $(SIGNOFF_METAL_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
+	fi; \
+	if [ -n "$(filter fast,$(SIGNOFF_LAYOUTS))" ]; then \
+	  signoff run $(SIGNOFF_FAST_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/fast || status=1; \
+	  for step in $(SIGNOFF_FAST_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	fi; \
 	exit $$status
 
