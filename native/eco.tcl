@@ -174,6 +174,11 @@ if {[llength $ends] > 0} {
   set touched {}
   set index 0
   foreach pin $ends {
+    # An output port has no cell pin to buffer, and keeps what the rounds gave it.
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+      puts "eco: hold end [get_full_name $pin] is a port and is left to the rounds"
+      continue
+    }
     # Capture registers are dont_touch, so the mark is lifted while their pin gets the buffer.
     set end [[sta::sta_to_db_pin $pin] getInst]
     set kept [$end isDoNotTouch]
