@@ -2,7 +2,7 @@
 # The metal revision's RTL with CMP_FAST_GRADE, synthesized and laid out on the updated kit with clk
 # at 9.0 ns, in the slot of the 100 MHz block: its outline, pins, macros' columns and grid. The stages
 # are the native build's, with the grade's constraints and its own folder.
-include fast/settings.mk
+include fast/settings.mk fast/fix.mk
 
 FAST_DIR = $(BUILD_DIR)/fast
 FAST_SYNTH_DIR = $(FAST_DIR)/synth
@@ -18,7 +18,7 @@ FAST_SETTINGS = fast/settings.mk native/settings.mk $(KIT_ECO_DIR)/manifest.txt
 FAST_ENV = $(subst FLOW_DIR=$(NATIVE_DIR),FLOW_DIR=$(FAST_DIR),$(NATIVE_ENV)) \
   SDC_FLOW=$(FAST_SDC_FLOW) SDC_FUNC=$(FAST_SDC_FUNC) $(FAST_STAGE_ENV)
 
-.PHONY: fast fast-synth fast-floorplan fast-place fast-cts fast-route fast-eco
+.PHONY: fast fast-synth fast-floorplan fast-place fast-cts fast-route fast-eco fast-fix
 
 fast: $(FAST_DIR)/6_final.gds
 
@@ -83,9 +83,27 @@ $(FAST_DIR)/eco.sha: $(FAST_DIR)/5_route.odb FORCE
 $(FAST_DIR)/5_eco.odb: $(FAST_DIR)/eco.sha
 	$(FAST_ENV) $(call layout,native/eco.tcl,$(FAST_DIR)/5_eco.log)
 
+# DELAYED MACRO CLOCKS AND THE LAST ROUTED ECO
+# A scripted stage on the routed database: the listed macro clock pins get their delay chains, and
+# the native build's routed ECO runs once more on the result in a folder of its own.
+FAST_FIX_DIR = $(FAST_DIR)/fix
+FAST_FIX_ENV = FAST_FIX_DIR=$(FAST_FIX_DIR) FAST_DELAYED_CLOCK_PINS="$(FAST_DELAYED_CLOCK_PINS)" \
+  FAST_DELAY_BUFFER=$(FAST_DELAY_BUFFER) FAST_DELAY_STAGES=$(FAST_DELAY_STAGES)
+
+fast-fix: $(FAST_FIX_DIR)/5_eco.odb
+
+$(FAST_FIX_DIR)/fix.sha: $(FAST_DIR)/5_eco.odb FORCE
+	$(call stamp,$(FAST_DIR)/5_eco.odb fast/clock_delay.tcl fast/fix.mk native/eco.tcl native/recover.tcl flow/eco.tcl $(FAST_LAYOUT_INPUTS))
+
+$(FAST_FIX_DIR)/5_route.odb: $(FAST_FIX_DIR)/fix.sha
+	$(FAST_ENV) $(FAST_FIX_ENV) $(call layout,fast/clock_delay.tcl,$(FAST_FIX_DIR)/clock_delay.log)
+
+$(FAST_FIX_DIR)/5_eco.odb: $(FAST_FIX_DIR)/5_route.odb
+	$(subst FLOW_DIR=$(FAST_DIR),FLOW_DIR=$(FAST_FIX_DIR),$(FAST_ENV)) $(call layout,native/eco.tcl,$(FAST_FIX_DIR)/5_eco.log)
+
 # FINAL VIEWS AND GDS
-$(FAST_DIR)/6_final.odb: $(FAST_DIR)/5_eco.odb flow/final.tcl
-	$(FAST_ENV) $(call layout,flow/final.tcl,$(FAST_DIR)/6_final.log)
+$(FAST_DIR)/6_final.odb: $(FAST_FIX_DIR)/5_eco.odb flow/final.tcl
+	$(FAST_ENV) FINAL_START=$(FAST_FIX_DIR)/5_eco.odb $(call layout,flow/final.tcl,$(FAST_DIR)/6_final.log)
 
 $(FAST_DIR)/6_final.gds: $(FAST_DIR)/6_final.odb flow/gds.py
 	GDS_DEF=$(FAST_DIR)/6_final.def GDS_OUT=$@ python3 flow/gds.py > $(FAST_DIR)/6_final_gds.log 2>&1

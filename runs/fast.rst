@@ -146,3 +146,43 @@ slew misses sit on one net: the routed touch-up copied the sense buffer's leaf r
 twice and placed the second copy at its loads' centre, 480 um from the gate copy that drives both,
 and the gate copy's net then read 0.79 ns. The area recovery cost 0.12 ns of setup for area that
 the grade has no goal on.
+
+Attempt 2: input budgets at placement, no area recovery, near copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers one cause of attempt 1 (commit adc93a8):
+
+- Placement reads the functional inputs' budgets 0.8 ns tighter (pixel and sense 4.8 ns, AXI
+  5.8 ns), the cost that the trial tree put on them, so that placement and its repair see the port
+  paths as they will be after the tree. Sign-off still reads the true budgets.
+- The tree stage and the routed ECO size no cell down, since the grade has no area goal.
+- A touch-up copy of a leaf-tree cell stands within 50 um of the cell.
+
+Results:
+
+- Placement: +0.611 ns with ideal clocks and the tightened inputs. ``u_sense_buf.write_data_q``
+  now stands 130 um from ``sns_valid``.
+- Tree stage: +0.142 ns after its repair. After the tree the port classes are at +0.36 ns and
+  above, and the worst class is the re-encoder's ``write_beat`` to ``axi_wdata`` (-0.135 ns, 1.6
+  mm), since the AXI master's data registers moved to their pins.
+- Routing: setup -0.444 ns, then -0.336 ns after the routed ECO on the router's extraction.
+- ``signoff run signoff/bormio_cmp_fast.toml --only slack,electrical`` (build/signoff/fast_a2):
+  electrical passes, hold +0.002 ns, setup -0.317 ns at ss with 7 endpoints under zero (-0.80 ns
+  in all), and no port among them.
+
+==========================================================  =========  ========
+Class                                                       Endpoints  Worst
+                                                                       (ns)
+==========================================================  =========  ========
+fetcher ``buffer_busy`` to base grid 0 ``csb1``             1          -0.317
+sense buffer ``receiving_q`` to its gate copy in band 0     1          -0.135
+candidate 1 ``code_quantized`` to ``row_even``              2          -0.102
+re-encoder ``write_buffer`` to ``axi_wdata``                2          -0.070
+display control ``row_pipe`` to decode 0 ``sum_rows``       1          -0.052
+==========================================================  =========  ========
+
+The worst two pay the tree's skew. The base grids' read-port clock pins hang from a clkbuf_4 of
+the channel region and arrive at 5.99 ns, against 8.19 ns at the fetcher and display-control
+registers that drive their selects, and decode 0's registers arrive at 6.67 ns against 8.10 ns at
+``row_pipe``. The routed ECO's rounds left the worst path as it was (no cell changed in its last
+rounds), since its launch and capture differ by the tree and not by logic.

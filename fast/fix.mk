@@ -1,0 +1,9 @@
+# DELAYED MACRO CLOCKS
+# The base grids' read-port clocks sit on early leaves, 2.2 ns before the display control and
+# fetcher registers that drive their selects and addresses, and the second attempt's worst path
+# (fetcher buffer_busy to base grid 0 csb1) read -0.317 ns in sign-off. Two clkbuf_2 add about
+# 0.6 ns at ss. Their read data keeps over 4.0 ns of setup slack, and their inputs over 0.56 ns of
+# hold at ff.
+FAST_DELAYED_CLOCK_PINS = u_base_grid_0.u_macro/clk1 u_base_grid_1.u_macro/clk1
+FAST_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_2
+FAST_DELAY_STAGES = 2
