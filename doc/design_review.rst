@@ -7,8 +7,9 @@ are kept here under our own identifiers (DR-1 to DR-16 follow the order of the r
 with three cases from a second reading of the plan (DR-17 to DR-19), five faults of the ECO
 plan found once the frozen layout stood (DR-20 to DR-24), and five faults from a reading of the
 release 1.1 plan, which builds the design again on the updated kit (DR-25 to DR-29), and five from
-a reading of its second build's plan with the first build's records (DR-30 to DR-34), and five
-from a reading of the release 1.2 plan for spare cells and a metal revision (DR-35 to DR-39). Runs named
+a reading of its second build's plan with the first build's records (DR-30 to DR-34), five
+from a reading of the release 1.2 plan for spare cells and a metal revision (DR-35 to DR-39), and
+six from a reading of the release 1.3 plan for a 111 MHz grade (DR-40 to DR-45). Runs named
 in the last column are runs of the top-level testbench (``+test=NAME``) or records under
 ``runs/``.
 
@@ -342,3 +343,59 @@ in the last column are runs of the top-level testbench (``+test=NAME``) or recor
        revision that way.
      - The bench on both design files; sign-off's bench and gatesim on the metal revision
        (runs/release_1_2.rst)
+   * - DR-40
+     - The grade needs more flops than the floorplan check's 57% leaves. The native netlist filled
+       56.3% of the 2.264 mm2 free, about 15,500 um2 short of the limit, and the cuts named for
+       the re-encoder (176 flops a candidate, 224 across ``decoded`` to ``difference``) come to
+       about 19,800 um2.
+     - serious
+     - The budget is written in flops and um2 from the trial's own utilization before any RTL
+       change. Wire-bound classes go to placement, each remaining cut is costed at its narrowest
+       point, and an expected miss is written before synthesis if the total is over the headroom.
+     - The growth budget in the specification (trial 55.3%, 38,500 um2 free, 79 flops planned);
+       the floorplan check on the grade's placement (runs/fast.rst)
+   * - DR-41
+     - The trial and the placement gate were judged with ideal clocks. Before the tree the port
+       budgets have no reference pin, the clock carries no derate and the gate copies do not exist,
+       and both native builds lost 0.41 to 0.46 ns from +0.525 ns at placement.
+     - serious
+     - The class table is written after a trial tree with propagated clocks, OCV, uncertainty and
+       reference pins, and placement must leave +0.45 ns with ideal clocks before the tree.
+     - The trial's class table and port trace; the placement and sign-off slack of each attempt
+       (runs/fast.rst)
+   * - DR-42
+     - Nothing compares the grade's port behaviour with the metal revision's where the bench is
+       blind. A change under the grade's define in the fetcher, AXI master, display control or
+       registers that moves the fetch schedule by one edge passes the bench and routed equivalence.
+     - serious
+     - The define is confined to the display datapath and the re-encoder. A script shows that the
+       other units preprocess the same under both design files, and a lockstep run of both RTLs
+       compares every output every cycle, the AXI transactions in order and content while a job
+       runs.
+     - ``make fast-preprocess`` and ``make fast-lockstep`` with their negative cases, in CI
+       (runs/fast.rst)
+   * - DR-43
+     - The slot left out the power grid's ends. The met5 straps are the block's power pins where
+       the chip grid joins it, the hand-off pin list skips power terminals, and the static-drop
+       check feeds the grid at the block's own strap ends.
+     - serious
+     - The grid and its met5 strap ends are part of the slot, and the hand-off compares the power
+       pins' shapes with release 1.0's as well as the pin list.
+     - ``make fast-handoff`` and its negative case ``make fast-power-pins-negative``
+       (runs/fast.rst)
+   * - DR-44
+     - The native clock-tree report would fail the grade by construction: it holds release 1.1's
+       aims of 7.5 ns and 0.5 ns, which this floorplan missed after three attempts and which the
+       grade keeps by keeping the pin.
+     - serious
+     - The grade's report has its own limits: sink slew at every corner, register clock-pin slew
+       under 150 ps at tt, port registers within 0.5 ns of the mean arrival, and the latest
+       arrival and skew within 0.3 ns of the written estimate.
+     - ``make fast-clock-tree-report`` and its negative case (runs/fast.rst)
+   * - DR-45
+     - CI already takes about 50 minutes, and a third design file adds its function checks and
+       its flow.
+     - lesser
+     - The three design files' function checks run side by side, with the grade's flow through
+       placement, and CI stays under an hour alone or the README gives the figure.
+     - ``make ci`` on a clean clone (README)
