@@ -237,3 +237,49 @@ pclk   ss      1.441  1.640  1.767  0.174       0.083       25.04     1.509, 1.6
 pclk   tt      0.779  0.890  0.958  0.098       0.043       23.05     0.806, 0.898
 pclk   ff      0.508  0.585  0.628  0.066       0.027       21.49     0.525, 0.589
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
+
+Release 1.3: the 111 MHz grade
+------------------------------
+
+The grade is the metal revision's function with ``clk`` at 9.0 ns (111.1 MHz), for the 90 Hz
+panel, built by ``make fast`` with its views from ``make fast-handoff`` under
+``build/handoff_fast/``. It drops into the same slot: its outline, pins, pin order and shapes
+equal release 1.0's, and so do its VDD and VSS pins, the met5 strap ends on the east and west
+edges where the chip grid joins the block. Software sees the metal revision's registers, ID and
+fetch schedule cycle for cycle. Release 1.3 is not signed off (README, Release), so these figures
+are for planning and the metal revision stays the layout to integrate.
+
+What the chip changes to take the grade:
+
+- The ``clk`` source runs at 9.0 ns, and the chip's constraints for the block's ports keep their
+  budgets in nanoseconds: pixel in 4.0, drive out 4.5, AXI 5.0 both ways, sense 4.0 and APB 10.0
+  ns against the mean clock arrival. The hub's clock-to-output and wires must meet them at the
+  faster clock, since the block's port paths have no more room than at 100 MHz.
+- The chip's clock tree balances against the grade's own timing models (below). Its latest
+  register arrival at ss is 8.648 ns against the metal revision's 8.959 ns, and its earliest
+  6.626 ns against 7.074 ns.
+- The DRAM port's read latency counts in cycles of the faster clock, so a port that answered in L
+  edges at 100 MHz answers in about 1.11 L. The fetch schedule and the map-change window of the
+  interface specification hold with that L, and every edge of them comes 10% sooner in time.
+- APB, reset lengths in cycles, scan at 25 MHz and the power grid are unchanged. The SRAMs draw
+  about 11% more for the same workload.
+
+Clock figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make fast-clock-tree-paths`` with the scaled rules (commit 8ef685c), over the register
+clock pins. Both modes give the same figures. The model columns place each timing model behind the
+functional driving cell. The grade's models reach lower than its registers' earliest arrival
+because the base grids' read clocks, which the model includes, hang from an earlier leaf.
+
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
+                                    registers   registers             max
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============
+clk    ss      6.626  7.921  8.648  1.325       0.983       7.26      5.462, 7.996
+clk    tt      3.636  4.305  4.691  0.672       0.517       6.85      2.958, 4.275
+clk    ff      2.363  2.803  3.060  0.449       0.340       6.61      1.947, 2.781
+pclk   ss      1.616  1.734  1.846  0.060       0.045       12.34     1.649, 1.712
+pclk   tt      0.877  0.945  1.006  0.037       0.027       11.40     0.880, 0.917
+pclk   ff      0.575  0.622  0.663  0.027       0.019       10.58     0.574, 0.602
+=====  ======  =====  =====  =====  ==========  ==========  ========  ============

@@ -20,9 +20,10 @@ fast-negatives:
 
 # BANNED CELLS AT EVERY STAGE
 FAST_STAGE_NETLISTS = $(FAST_SYNTH_DIR)/bormio_cmp.v $(FAST_DIR)/2_floorplan.def $(FAST_DIR)/3_place.v \
-                      $(FAST_DIR)/4_cts.v $(FAST_DIR)/5_route.v $(FAST_MEASURE_DIR)/5_eco.v $(FAST_FINAL).v
+                      $(FAST_DIR)/4_cts.v $(FAST_DIR)/5_route.v $(FAST_MEASURE_DIR)/5_eco.v $(FAST_MEASURE_DIR)/5_fix.v \
+                      $(FAST_FINAL).v
 
-fast-banned: $(FAST_FINAL).gds $(FAST_MEASURE_DIR)/5_eco.v
+fast-banned: $(FAST_FINAL).gds $(FAST_MEASURE_DIR)/5_eco.v $(FAST_MEASURE_DIR)/5_fix.v
 	status=0; for netlist in $(FAST_STAGE_NETLISTS); do \
 	  python3 eco/banned_count.py $$netlist --banned $(KIT_ECO_BANNED) || status=1; \
 	done; exit $$status
@@ -30,6 +31,10 @@ fast-banned: $(FAST_FINAL).gds $(FAST_MEASURE_DIR)/5_eco.v
 $(FAST_MEASURE_DIR)/5_eco.v: $(FAST_DIR)/5_eco.odb
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(call layout,/dev/stdin,$(FAST_MEASURE_DIR)/5_eco_netlist.log)
+
+$(FAST_MEASURE_DIR)/5_fix.v: $(FAST_FIX_DIR)/5_route.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(call layout,/dev/stdin,$(FAST_MEASURE_DIR)/5_fix_netlist.log)
 
 # The count must fail on the frozen layout's components.
 fast-banned-negative: $(FLOW_DIR)/6_final.gds $(KIT_ECO_DIR)/manifest.txt

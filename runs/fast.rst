@@ -186,3 +186,123 @@ the channel region and arrive at 5.99 ns, against 8.19 ns at the fetcher and dis
 registers that drive their selects, and decode 0's registers arrive at 6.67 ns against 8.10 ns at
 ``row_pipe``. The routed ECO's rounds left the worst path as it was (no cell changed in its last
 rounds), since its launch and capture differ by the tree and not by logic.
+
+Attempt 3: delayed base-grid read clocks, a last routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scripted stage on attempt 2's routed database (commit 68bef04, ``make fast-fix``): two clkbuf_2
+in front of each base grid's read-port clock pin, placed at the pin, which move it from 5.99 ns
+to about 6.6 ns at ss. The base grids' read data kept over 4.0 ns of setup slack and their inputs
+over 0.56 ns of hold at ff, so neither needs the time. The native build's routed ECO then ran once
+more on the result.
+
+- Router's extraction: -0.231 ns after the delay chains, -0.146 ns after the ECO (TNS -0.560 ns).
+- Whole sign-off, below: setup -0.043 ns on 3 endpoints. The base grid path is at +0.005 ns.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/bormio_cmp_fast.toml --record`` on commit 8ef685c (build/signoff/fast):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        13 of 13 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   FAIL  slack        44 of 45 items passed
+           fail setup/func/ss_100C_1v60: -0.042521 ns (at least 0), u_reencode.far_sum[51]$_DFF_P_/Q
+           to u_reencode.base[70]$_DFF_P_/D; 3 of 59774 endpoints miss, by 0.1226 ns in all
+   PASS  corners      15 of 15 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/clk: 0.62314 ns (at most 0.5),
+           u_axi_master.r_resp[1]$_DFFE_PP_/CLK at 7.305, mean 7.928; 3 of 463 port registers over
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  gatesim      18 of 18 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          11 of 11 items passed
+
+Two checks miss. Setup misses by 0.043 ns on the re-encoder's bilinear base (``far_sum`` and
+``near_sum`` to ``base``), a 25-bit sum of three terms: 6.7 ns of logic and wire over 40 cells,
+with its late launch 0.95 ns after its early capture once the derates are in. The trial's table
+named this class as logic-bound (33 to 36 levels) and the grade left the re-encoder's stages as
+they were, so the three attempts, all on placement, the tree and the routed ECO, brought it from
+-0.519 ns at routing to -0.043 ns and no further. The router's repair noted that it stopped where
+a further step cost more area than it gained, which the grade, with no area goal, could trade
+differently. Port skew misses by 0.123 ns: attempt 2 moved the AXI read registers to their west
+pins, where ``u_axi_master.r_resp[1]`` and two more sit on a leaf 0.62 ns before the mean arrival.
+No attempt on the tree followed. Both stand in signoff/pending with the clock-tree report's port
+limit.
+
+Project scripts
+---------------
+
+On the layout of attempt 3 (commit 8ef685c), with the scaled rules wherever they extract:
+
+=======================================  ======================================================
+Script                                   Result
+=======================================  ======================================================
+``make fast-banned``                     0 banned instances at all 8 stages (synthesis, floorplan,
+                                         placement, tree, routing, routed ECO, delayed clocks,
+                                         final)
+``make fast-banned-negative``            fails as it must: 1,338 on the frozen layout
+``make fast-check-floorplan-placed``     pass: 55.4% at the floorplan, 68.8% placed on average,
+                                         densest tile +6.0 points
+``make fast-check-floorplan``            pass: 72.5% on average, densest tile +6.1 points,
+                                         chains 3,052 to 3,068 (0.52%), 355 west and 104 north
+                                         pins
+``make fast-scan-flush``                 SCAN FLUSH PASS, 8 of 8 chains, 0 mismatches
+``make fast-clock-tree-report``          FAIL, 1 finding: ``u_axi_master.r_resp[1]`` 0.622 ns
+                                         from the mean (limit 0.5 ns). Latest 8.648 ns and skew
+                                         1.325 ns at ss (estimate 8.6 and 1.3 ns), register
+                                         clock-pin slew 143.5 ps at tt, sink slew 0.227 ns at ss
+``make fast-clock-tree-report-negative`` fails as it must on an estimate of 7.6 and 0.3 ns
+``make fast-dout-load``                  pass: worst wire 3.65 fF (22), worst load 5.33 fF
+                                         (27.56) at the scaled rules
+``make fast-xprop-rtl``, ``fast-xprop``  XPROP PASS on the RTL with both defines and on the
+                                         routed netlist
+``make fast-equivalence``                EQUIVALENT against the RTL with both defines
+``make fast-preprocess``                 PREPROCESS PASS, 11 files the same
+``make fast-preprocess-negative``        fails as it must: ``DIFFERENT rtl/cmp_strip_fetch.sv``
+``make fast-lockstep``                   LOCKSTEP PASS, 1,181,810 cycles, 0 mismatches
+``make fast-lockstep-negative``          fails as it must: 25,746 mismatches, the first on
+                                         ``axi_arvalid``
+``make fast-handoff``                    pin list equal to release 1.0's byte for byte, and the
+                                         VDD and VSS pins' 698 rectangles equal to release 1.0's
+``make fast-power-pins-negative``        fails as it must on one strap moved by 0.34 um
+``make fast-clock-tree-paths``           written (doc/integration.rst)
+=======================================  ======================================================
+
+Budgets against use
+-------------------
+
+=========================================  ======================  ============================
+Budget                                     Planned                 Used
+=========================================  ======================  ============================
+Growth in registers                        79 flops, about 2,100   77 flops (24,446 to 24,523)
+                                           um2
+Scan cell area at the floorplan            1.290 mm2 (57%)         1.255 mm2 (55.4%)
+Placed slack with ideal clocks             at least +0.45 ns       +0.900 (attempt 1), +0.611
+                                                                   with the tighter inputs
+                                                                   (attempt 2)
+Tree: latest arrival at ss                 8.6 ns, within 0.3 ns   8.648 ns
+Tree: skew at ss                           1.3 ns, within 0.3 ns   1.325 ns
+Tree: port-register spread                 0.5 ns                  0.623 ns (missed)
+Tree: register clock-pin slew at tt        150 ps                  143.5 ps
+=========================================  ======================  ============================

@@ -1,8 +1,8 @@
 Runs
 ====
 
-All runs are of the full design at K = 3 on sky130hd at 100 MHz, on a die of 2,122.44 x 3,183.66 um
-(6.757 mm2), with 8 threads.
+All runs are of the full design at K = 3 on sky130hd at 100 MHz (the fast rows at 111.1 MHz), on a
+die of 2,122.44 x 3,183.66 um (6.757 mm2), with 8 threads.
 
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 Run                     Commit   Stage       WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC       Area (mm2)
@@ -61,7 +61,26 @@ sign-off, spare         776d987  spare base  +0.146      n/a       +0.096     n/
 sign-off, metal         b60bf88  metal       +0.146      n/a       +0.096     n/a       0         4.814
 release, spare          5cbc67b  spare base  +0.146      n/a       +0.096     n/a       0         4.814
 release, metal          5cbc67b  metal       +0.146      n/a       +0.096     n/a       0         4.814
+fast, trial             15813a8  placement   +0.029      0         n/a        n/a       n/a       4.823
+fast, trial             15813a8  clock tree  -0.095      -0.508    +0.052     n/a       n/a       4.838
+fast 1, flow            266cfb4  placement   +0.900      0         n/a        n/a       n/a       4.859
+fast 1, flow            266cfb4  clock tree  +0.187      0         +0.041     n/a       n/a       4.878
+fast 1, flow            266cfb4  routed      -0.529      -5.500    +0.042     0         0         n/a
+fast 1, flow            266cfb4  routed ECO  -0.076      -0.217    +0.050     0         0         4.840
+sign-off, fast 1        266cfb4  routed ECO  -0.381      -20.81    +0.014     n/a       n/a       n/a
+fast 2, flow            adc93a8  placement   +0.611      0         n/a        n/a       n/a       4.838
+fast 2, flow            adc93a8  clock tree  +0.142      0         +0.040     n/a       n/a       4.879
+fast 2, flow            350b353  routed      -0.444      -3.123    +0.027     0         0         n/a
+fast 2, flow            350b353  routed ECO  -0.336      -7.365    +0.039     0         0         4.921
+sign-off, fast 2        350b353  routed ECO  -0.317      -0.796    +0.002     n/a       n/a       n/a
+fast 3, flow            68bef04  routed ECO  -0.146      -0.560    +0.051     0         0         4.922
+sign-off, fast          8ef685c  routed ECO  -0.043      -0.123    +0.015     n/a       0         4.922
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
+
+The fast rows are the 111 MHz grade at 9.0 ns (runs/fast.rst). Its trial row at the clock tree
+is the class table's figure at ss with the functional constraints. The numbered sign-off rows ran
+slack and electrical alone (``--only``), the last row is the whole ``--record`` run, and their TNS
+is sign-off's sum over the missing endpoints.
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
 356265d that were not committed, and the rows of the second native build (native 2) between
@@ -109,6 +128,7 @@ Records
 - Release 1.0, both configurations with the release bars on commit c0cded5: release_1_0.rst.
 - Release 1.2, the spare base and the metal revision, with their release runs on commit 5cbc67b:
   release_1_2.rst.
+- Release 1.3, the 111 MHz grade: its trial, three attempts and whole sign-off: fast.rst.
 
 Trial placement
 ---------------
