@@ -306,3 +306,75 @@ Tree: skew at ss                           1.3 ns, within 0.3 ns   1.325 ns
 Tree: port-register spread                 0.5 ns                  0.623 ns (missed)
 Tree: register clock-pin slew at tt        150 ps                  143.5 ps
 =========================================  ======================  ============================
+
+Worst paths
+-----------
+
+From the whole sign-off's endpoint tables (build/signoff/fast/timing):
+
+=====================================================  ======  ==========  ==========
+Path                                                   Corner  Check       Slack (ns)
+=====================================================  ======  ==========  ==========
+``u_reencode.far_sum[51]`` to ``u_reencode.base[70]``  ss      setup       -0.043
+``u_strip_fetch.buffer_busy`` to base grid 0 ``csb1``  ss      setup       +0.005
+``u_reencode.write_buffer`` to ``axi_wdata``           ss      setup       +0.053
+``u_reencode.weight_y`` to ``vertical_middle``         ss      setup       +0.057
+``u_reencode.drop[168]`` to ``drop[167]`` (scan)       ff      hold        +0.015
+``u_drive_1.product[23]`` to ``top_point[155]``        ff      hold        +0.017
+(scan)
+``drv_sol`` from ``sol_pipe[11]``                      ff      hold        +0.022
+shift mode, worst                                      ss      setup       +11.866
+=====================================================  ======  ==========  ==========
+
+Against the 100 MHz layouts
+---------------------------
+
+=================================  ======================  ======================  ======================
+Figure                             Native 2 (ac39b7d),     Metal revision          Grade (8ef685c),
+                                   10 ns                   (b60bf88), 10 ns        9.0 ns
+=================================  ======================  ======================  ======================
+Setup at ss                        +0.117 ns               +0.146 ns               -0.043 ns
+Hold at ff                         +0.036 ns               +0.096 ns               +0.015 ns
+Shift setup                        +11.770 ns              +11.355 ns              +11.866 ns
+Port skew                          0.250 ns                0.200 ns                0.623 ns
+Clock-pin slew at tt               139.5 ps                144.7 ps                143.2 ps
+Clock insertion at ss              6.50 to 8.49 ns         7.07 to 8.96 ns         6.63 to 8.65 ns
+Skew at ss, all registers          1.30 ns                 1.14 ns                 1.33 ns
+Synthesized cells                  93,314                  92,984                  91,603
+Standard-cell area                 1,506,700 um2           1,586,953 um2           1,638,167 um2
+Power, workload at tt (est.)       195.0 mW                186.35 mW               225.9 mW
+Clock power at tt (est.)           27.4 mW                 17.7 mW                 38.6 mW
+Static drop (est.)                 0.306%                  0.297%                  0.348%
+=================================  ======================  ======================  ======================
+
+The grade's cell area is 51,000 um2 above the metal revision's, since neither the tree stage nor
+the routed ECO recovers area, and its power is 16% above the second native build's with the same
+tree, against the 11% that the clock rate alone accounts for. The extra is in the clock (38.6 mW
+against 27.4 mW), not traced further.
+
+The layout picture is runs/bormio_cmp_fast_layout.png (``make runs/bormio_cmp_fast_layout.png``).
+The floorplan is the 100 MHz block's, with the logic band on the west, the strip stores beside it,
+and the base grids and sense buffers behind.
+
+What stays
+----------
+
+A clean clone of commit 350b353, after the grade's RTL, flow and script changes, built ``make``,
+``make kit-eco``, ``make spare`` and ``make metal`` with 8 threads and gave the release digests:
+
+=====================================  ==================
+Result                                 sha256
+=====================================  ==================
+``build/flow/6_final.def``             f148db078226d1fc
+``build/kit_eco/3_final.def``          4d24797d79c91829
+``build/spare/3_final.def``            62a6b9d06bf2d90c
+``build/metal/3_final.def``            527249654056163f
+``build/synth/bormio_cmp.v``           2c8da6a5908e6acb
+=====================================  ==================
+
+In the working tree, after the RTL change, ``make synth metal-synth native-synth`` gave the same
+netlists as before it: 2c8da6a5 (``design.json``), ce0d064c (``design_metal.json``) and 6b540bb9
+(the native build). The native build's stage scripts changed only behind settings that it does
+not set (area recovery and the copies' reach), or where it would have stopped with an error (a
+port among the hold touch-up's ends, a pin that reads INF). Its layout was not rebuilt here, and
+its pending rows are as they were.
