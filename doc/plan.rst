@@ -1132,6 +1132,12 @@ The grade's clock-tree report (``make fast-clock-tree-report``) holds:
 Release 1.1's aims of 7.5 ns and 0.5 ns are not targets of this grade, which misses them by
 construction on this floorplan.
 
+One change to the tree came from a sign-off report: the base grids' read-port clock pins hang from
+early leaves of the channel region and arrived 2.2 ns before the fetcher and display-control
+registers that drive their selects, so each takes two clkbuf_2 in a scripted stage on the routed
+database (``make fast-fix``). Their read data keeps over 4.0 ns of setup slack and their inputs
+over 0.56 ns of hold at ff.
+
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
