@@ -360,7 +360,8 @@ What stays
 ----------
 
 A clean clone of commit 350b353, after the grade's RTL, flow and script changes, built ``make``,
-``make kit-eco``, ``make spare`` and ``make metal`` with 8 threads and gave the release digests:
+``make kit-eco``, ``make spare``, ``make metal``, ``make metal-synth`` and ``make native-synth``
+with 8 threads and gave the release digests and the same netlists:
 
 =====================================  ==================
 Result                                 sha256
@@ -370,7 +371,13 @@ Result                                 sha256
 ``build/spare/3_final.def``            62a6b9d06bf2d90c
 ``build/metal/3_final.def``            527249654056163f
 ``build/synth/bormio_cmp.v``           2c8da6a5908e6acb
+``build/metal/synth/bormio_cmp.v``     ce0d064c5911e293
+``build/native/synth/bormio_cmp.v``    6b540bb9012190b8
 =====================================  ==================
+
+A clean clone of commit 3858483 rebuilt the grade with ``make fast`` in 18 minutes to the same
+databases: synthesis fcb96795..., placement 3fda822a..., final DEF c0f39b09..., the layout of the
+whole sign-off above.
 
 In the working tree, after the RTL change, ``make synth metal-synth native-synth`` gave the same
 netlists as before it: 2c8da6a5 (``design.json``), ce0d064c (``design_metal.json``) and 6b540bb9
