@@ -1075,19 +1075,19 @@ the re-encoder keeps its stages.
 The RTL changes that the trial's table asks for are in the display path, each at its narrowest
 point:
 
-=============================================  ==========================================  ======
-Class (from, to)                               Change                                      Flops
-=============================================  ==========================================  ======
-display control fraction to decode             each decoder registers its own fraction     +30
-``h_product``                                  and grid cell, taken a stage earlier
-display control grid cell to decode ``v_diff``                                             +10
-grid reader weight to decode ``step_low``,     each decoder registers its own weight       +45
+===============================================  ==========================================  ======
+Class (from, to)                                 Change                                      Flops
+===============================================  ==========================================  ======
+display control fraction to decode               each decoder registers its own fraction     +30
+``h_product``                                    and grid cell, taken a stage earlier
+display control grid cell to decode ``v_diff``                                               +10
+grid reader weight to decode ``step_low``,       each decoder registers its own weight       +45
 ``step_high``
-decode ``col_sign`` to ``residual``            column signs applied in stage 5, so stage   -12
-                                               6 is a plain three-term sum
-decode ``v_left_5`` to ``base``                rounding constant carried on v(i) in        +6
-                                               stage 5, so stage 6 is a two-term sum
-=============================================  ==========================================  ======
+decode ``col_sign`` to ``residual``              column signs applied in stage 5, so stage   -12
+                                                 6 is a plain three-term sum
+decode ``v_left_5`` to ``base``                  rounding constant carried on v(i) in        +6
+                                                 stage 5, so stage 6 is a two-term sum
+===============================================  ==========================================  ======
 
 That is 79 flops, about 2,100 um2, 5% of the headroom, and no stage is added. The selects are
 registered on the free-running clock, so each copy holds exactly what the shared register held.

@@ -27,29 +27,29 @@ uncertainty and the port budgets counted from the reference pin nearest the mean
 register, and wire is the Manhattan length between the cells along the worst path. The 91 classes
 by stage are grouped here by unit:
 
-==============================  ==============================  =======  =========  =====  ======  ==============================
-From                            To                              Classes  Endpoints  Worst  Depth   Wire (um)   Worst stage pair
-==============================  ==============================  =======  =========  =====  ======  ==============================
-re-encoder                      AXI master                      4        28         -0.095 18      1,196       ``write_beat`` to ``axi_wdata``
-fetcher                         base grid SRAMs                 2        3          -0.063 27      3,563       ``buffer_busy`` to SRAM pins
-re-encoder                      re-encoder                      24       97         -0.054 26      3,128       ``base`` to ``residual``
-candidates                      candidates                      11       134        -0.051 14      1,852       ``distance_q`` to ``square_q``
-candidates                      port                            1        1          -0.040 17      4,749       ``square_q`` to ``scan_out[7]``
-decode                          decode                          2        3          +0.027 21      145         ``col_sign2`` to ``residual``
-port                            AXI master                      9        112        +0.085 8       586         ``axi_wready`` to ``axi_wdata``
-display control                 decode                          15       41         +0.130 24      895         ``fraction_pipe`` to ``h_product``
-re-encoder                      re-encoder clock gate           1        1          +0.143 16      4,067       ``busy`` to the gate
-port                            re-encoder                      3        3          +0.170 8       2,839       ``scan_in`` to ``late_base``
-fetcher                         fetcher                         1        27         +0.179 23      1,207       ``buffer_drained`` to ``store_data``
-port                            sense buffer                    3        3          +0.217 11      2,152       ``sns_last`` to ``sns_ready_q``
-re-encoder                      port                            1        1          +0.313 15      3,844       ``middle_residual`` to ``scan_out``
-decode                          drive                           2        5          +0.314 17      498         ``value`` to ``partial``
-re-encoder                      candidates                      5        12         +0.342 19      360         ``late_residual`` to ``distance_q``
-fetcher                         fetcher clock gate              1        1          +0.347 21      2,563       ``buffer_busy`` to the gate
-grid reader                     decode                          4        10         +0.352 19      260         ``weight_delay`` to ``step_low``
-drive                           drive                           1        1          +0.413 18      144         ``scaled`` to ``drive``
-fetcher                         AXI master                      1        1          +0.414 23      1,778       ``budget`` to ``axi_araddr``
-==============================  ==============================  =======  =========  =====  ======  ==============================
+===============  =====================  =======  =========  ==========  =====  =========  ====================================
+From             To                     Classes  Endpoints  Worst (ns)  Depth  Wire (um)  Worst stage pair
+===============  =====================  =======  =========  ==========  =====  =========  ====================================
+re-encoder       AXI master             4        28         -0.095      18     1,196      ``write_beat`` to ``axi_wdata``
+fetcher          base grid SRAMs        2        3          -0.063      27     3,563      ``buffer_busy`` to SRAM pins
+re-encoder       re-encoder             24       97         -0.054      26     3,128      ``base`` to ``residual``
+candidates       candidates             11       134        -0.051      14     1,852      ``distance_q`` to ``square_q``
+candidates       port                   1        1          -0.040      17     4,749      ``square_q`` to ``scan_out[7]``
+decode           decode                 2        3          +0.027      21     145        ``col_sign2`` to ``residual``
+port             AXI master             9        112        +0.085      8      586        ``axi_wready`` to ``axi_wdata``
+display control  decode                 15       41         +0.130      24     895        ``fraction_pipe`` to ``h_product``
+re-encoder       re-encoder clock gate  1        1          +0.143      16     4,067      ``busy`` to the gate
+port             re-encoder             3        3          +0.170      8      2,839      ``scan_in`` to ``late_base``
+fetcher          fetcher                1        27         +0.179      23     1,207      ``buffer_drained`` to ``store_data``
+port             sense buffer           3        3          +0.217      11     2,152      ``sns_last`` to ``sns_ready_q``
+re-encoder       port                   1        1          +0.313      15     3,844      ``middle_residual`` to ``scan_out``
+decode           drive                  2        5          +0.314      17     498        ``value`` to ``partial``
+re-encoder       candidates             5        12         +0.342      19     360        ``late_residual`` to ``distance_q``
+fetcher          fetcher clock gate     1        1          +0.347      21     2,563      ``buffer_busy`` to the gate
+grid reader      decode                 4        10         +0.352      19     260        ``weight_delay`` to ``step_low``
+drive            drive                  1        1          +0.413      18     144        ``scaled`` to ``drive``
+fetcher          AXI master             1        1          +0.414      23     1,778      ``budget`` to ``axi_araddr``
+===============  =====================  =======  =========  ==========  =====  =========  ====================================
 
 The classes fall into four kinds:
 
@@ -255,39 +255,39 @@ Project scripts
 
 On the layout of attempt 3 (commit 8ef685c), with the scaled rules wherever they extract:
 
-=======================================  ======================================================
-Script                                   Result
-=======================================  ======================================================
-``make fast-banned``                     0 banned instances at all 8 stages (synthesis, floorplan,
-                                         placement, tree, routing, routed ECO, delayed clocks,
-                                         final)
-``make fast-banned-negative``            fails as it must: 1,338 on the frozen layout
-``make fast-check-floorplan-placed``     pass: 55.4% at the floorplan, 68.8% placed on average,
-                                         densest tile +6.0 points
-``make fast-check-floorplan``            pass: 72.5% on average, densest tile +6.1 points,
-                                         chains 3,052 to 3,068 (0.52%), 355 west and 104 north
-                                         pins
-``make fast-scan-flush``                 SCAN FLUSH PASS, 8 of 8 chains, 0 mismatches
-``make fast-clock-tree-report``          FAIL, 1 finding: ``u_axi_master.r_resp[1]`` 0.622 ns
-                                         from the mean (limit 0.5 ns). Latest 8.648 ns and skew
-                                         1.325 ns at ss (estimate 8.6 and 1.3 ns), register
-                                         clock-pin slew 143.5 ps at tt, sink slew 0.227 ns at ss
-``make fast-clock-tree-report-negative`` fails as it must on an estimate of 7.6 and 0.3 ns
-``make fast-dout-load``                  pass: worst wire 3.65 fF (22), worst load 5.33 fF
-                                         (27.56) at the scaled rules
-``make fast-xprop-rtl``, ``fast-xprop``  XPROP PASS on the RTL with both defines and on the
-                                         routed netlist
-``make fast-equivalence``                EQUIVALENT against the RTL with both defines
-``make fast-preprocess``                 PREPROCESS PASS, 11 files the same
-``make fast-preprocess-negative``        fails as it must: ``DIFFERENT rtl/cmp_strip_fetch.sv``
-``make fast-lockstep``                   LOCKSTEP PASS, 1,181,810 cycles, 0 mismatches
-``make fast-lockstep-negative``          fails as it must: 25,746 mismatches, the first on
-                                         ``axi_arvalid``
-``make fast-handoff``                    pin list equal to release 1.0's byte for byte, and the
-                                         VDD and VSS pins' 698 rectangles equal to release 1.0's
-``make fast-power-pins-negative``        fails as it must on one strap moved by 0.34 um
-``make fast-clock-tree-paths``           written (doc/integration.rst)
-=======================================  ======================================================
+==========================================  ======================================================
+Script                                      Result
+==========================================  ======================================================
+``make fast-banned``                        0 banned instances at all 8 stages (synthesis, floorplan,
+                                            placement, tree, routing, routed ECO, delayed clocks,
+                                            final)
+``make fast-banned-negative``               fails as it must: 1,338 on the frozen layout
+``make fast-check-floorplan-placed``        pass: 55.4% at the floorplan, 68.8% placed on average,
+                                            densest tile +6.0 points
+``make fast-check-floorplan``               pass: 72.5% on average, densest tile +6.1 points,
+                                            chains 3,052 to 3,068 (0.52%), 355 west and 104 north
+                                            pins
+``make fast-scan-flush``                    SCAN FLUSH PASS, 8 of 8 chains, 0 mismatches
+``make fast-clock-tree-report``             FAIL, 1 finding: ``u_axi_master.r_resp[1]`` 0.622 ns
+                                            from the mean (limit 0.5 ns). Latest 8.648 ns and skew
+                                            1.325 ns at ss (estimate 8.6 and 1.3 ns), register
+                                            clock-pin slew 143.5 ps at tt, sink slew 0.227 ns at ss
+``make fast-clock-tree-report-negative``    fails as it must on an estimate of 7.6 and 0.3 ns
+``make fast-dout-load``                     pass: worst wire 3.65 fF (22), worst load 5.33 fF
+                                            (27.56) at the scaled rules
+``make fast-xprop-rtl``, ``fast-xprop``     XPROP PASS on the RTL with both defines and on the
+                                            routed netlist
+``make fast-equivalence``                   EQUIVALENT against the RTL with both defines
+``make fast-preprocess``                    PREPROCESS PASS, 11 files the same
+``make fast-preprocess-negative``           fails as it must: ``DIFFERENT rtl/cmp_strip_fetch.sv``
+``make fast-lockstep``                      LOCKSTEP PASS, 1,181,810 cycles, 0 mismatches
+``make fast-lockstep-negative``             fails as it must: 25,746 mismatches, the first on
+                                            ``axi_arvalid``
+``make fast-handoff``                       pin list equal to release 1.0's byte for byte, and the
+                                            VDD and VSS pins' 698 rectangles equal to release 1.0's
+``make fast-power-pins-negative``           fails as it must on one strap moved by 0.34 um
+``make fast-clock-tree-paths``              written (doc/integration.rst)
+==========================================  ======================================================
 
 Budgets against use
 -------------------
