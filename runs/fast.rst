@@ -350,7 +350,10 @@ Static drop (est.)                 0.306%                  0.297%               
 The grade's cell area is 51,000 um2 above the metal revision's, since neither the tree stage nor
 the routed ECO recovers area, and its power is 16% above the second native build's with the same
 tree, against the 11% that the clock rate alone accounts for. The extra is in the clock (38.6 mW
-against 27.4 mW), not traced further.
+against 27.4 mW). Sign-off's instance table at tt puts 17.98 mW in 1,770 balancing levels of
+clkbuf_8, against the second native build's 862 levels and 8.7 mW, with 13.92 mW in the leaf trees
+and 5.93 mW in the distribution. Why the grade's placement asks for twice the levels was not
+traced.
 
 The layout picture is runs/bormio_cmp_fast_layout.png (``make runs/bormio_cmp_fast_layout.png``).
 The floorplan is the 100 MHz block's, with the logic band on the west, the strip stores beside it,
