@@ -388,3 +388,28 @@ netlists as before it: 2c8da6a5 (``design.json``), ce0d064c (``design_metal.json
 not set (area recovery and the copies' reach), or where it would have stopped with an error (a
 port among the hold touch-up's ends, a pin that reads INF). Its layout was not rebuilt here, and
 its pending rows are as they were.
+
+Sign-off from a clean clone
+---------------------------
+
+A clean clone of commit 3858483 ran ``make fast`` and then ``make signoff SIGNOFF_LAYOUTS=fast``
+with 8 threads, beside CI. It rebuilt the grade to the same final DEF (c0f39b09...) and the frozen
+block to f148db07.... Its ``signoff run signoff/bormio_cmp_fast.toml --record`` ended with SIGNOFF
+OPEN, 27 checks passed and slack and clocks open on the rows of signoff/pending, with the same
+figures as the run above: setup -0.042521 ns, port skew 0.62314 ns, hold +0.001154 ns at tt,
+225.92 mW, 1,638,167 um2 of cells. The lock check does not apply in a clone without the locked
+copy beside it, and passed in the working tree. The negative cases of the banned count, clock-tree
+report, preprocessing, lockstep and power pins then failed as they must, and the floorplan checks
+and the scan flush passed. The rest of its scripts (clock-tree report, dout load, four-state
+reset, equivalence, preprocessing, lockstep, hand-off views and clock-tree paths) were still
+running when this record was written; the same scripts passed on the same layout in the working
+tree, but for the clock-tree report's port limit.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 3858483 with an empty HOME: 27 passed, 0 failed, in 2,742 s
+(46 minutes), beside the clean-clone build and sign-off above. The three design files' function
+checks took 13 minutes side by side, and the grade's flow through placement with its floorplan
+check 5 minutes.
+
