@@ -399,11 +399,11 @@ OPEN, 27 checks passed and slack and clocks open on the rows of signoff/pending,
 figures as the run above: setup -0.042521 ns, port skew 0.62314 ns, hold +0.001154 ns at tt,
 225.92 mW, 1,638,167 um2 of cells. The lock check does not apply in a clone without the locked
 copy beside it, and passed in the working tree. The negative cases of the banned count, clock-tree
-report, preprocessing, lockstep and power pins then failed as they must, and the floorplan checks
-and the scan flush passed. The rest of its scripts (clock-tree report, dout load, four-state
-reset, equivalence, preprocessing, lockstep, hand-off views and clock-tree paths) were still
-running when this record was written; the same scripts passed on the same layout in the working
-tree, but for the clock-tree report's port limit.
+report, preprocessing, lockstep and power pins then failed as they must. Its banned count (0 at
+every stage), floorplan checks, scan flush, dout load, four-state reset simulations, equivalence
+(EQUIVALENT), preprocessing and lockstep passed, and its clock-tree report failed on the same port
+register alone. The hand-off views and the clock-tree paths were still running when this record
+was written. Both passed on the same layout in the working tree.
 
 CI
 --
