@@ -401,9 +401,10 @@ figures as the run above: setup -0.042521 ns, port skew 0.62314 ns, hold +0.0011
 copy beside it, and passed in the working tree. The negative cases of the banned count, clock-tree
 report, preprocessing, lockstep and power pins then failed as they must. Its banned count (0 at
 every stage), floorplan checks, scan flush, dout load, four-state reset simulations, equivalence
-(EQUIVALENT), preprocessing and lockstep passed, and its clock-tree report failed on the same port
-register alone. The hand-off views and the clock-tree paths were still running when this record
-was written. Both passed on the same layout in the working tree.
+(EQUIVALENT), preprocessing, lockstep and hand-off views (pin list and the 698 power-pin
+rectangles equal to release 1.0's) passed, and its clock-tree report failed on the same port
+register alone. The clock-tree paths were still running when this record was written, and passed
+on the same layout in the working tree.
 
 CI
 --
