@@ -98,8 +98,8 @@ reason = "payload held stable by the handshake from launch until the synchronize
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awid*", "axi_awsize*", "axi_awburst*", "axi_arsize*", "axi_arburst*", "axi_arid*"]
-reason = "the re-encoder writes with ID 1 only, every burst has 8-byte beats and INCR, and reads use IDs 0 and 1"
+names = ["axi_awid*", "axi_awsize*", "axi_awburst*", "axi_arsize*", "axi_arburst*", "axi_arid[3]", "axi_arid[2]", "axi_arid[1]"]
+reason = "the re-encoder writes with ID 1 only, every burst has 8-byte beats and INCR, and reads use IDs 0 and 1, so only bit 0 of the read ID moves"
 
 [[allow]]
 what = "unread_input"
