@@ -117,7 +117,8 @@ Registers
 ---------
 
 All registers are 32 bits at 4-byte addresses. An access to an address not listed here ends
-with PSLVERR, reads 0 and changes nothing. Writes to read-only bits are ignored.
+with PSLVERR, reads 0 and changes nothing. Writes to read-only bits are ignored. Bits that no table
+or paragraph below names read 0 and ignore writes.
 
 ==============  ========  ======  ===================================================
 Address         Name      Access  Reset
@@ -152,6 +153,7 @@ Bit   Name     Meaning
 
 Clearing an enable is a request: the unit finishes the AXI bursts it has started and then sets its
 idle bit. Setting an enable while the unit is not yet idle is accepted, and takes effect once it is.
+Writing 1 to an enable that is already set changes nothing.
 
 STATUS
 ~~~~~~
@@ -222,24 +224,27 @@ Bit   Name       Action
 ====  =========  ======================================================================
 0     ARM        latch JOB and start receiving a strip. Refused with PSLVERR while
                  RENC_EN is clear, SENSE_BUSY is set or DRAINING is set
-1     ABORT      stop the running job; drain the sense link if a strip is in progress
+1     ABORT      stop the running job and a job armed behind it. Drain the sense link if a
+                 strip is in progress
 2     DRAIN_END  end a drain at once
 ====  =========  ======================================================================
 
-ABORT takes precedence over ARM in one write, and an ABORT with no job does nothing.
+ABORT takes precedence over ARM in one write, which then arms nothing and ends without PSLVERR. An
+ABORT with no job does nothing.
 
 PROGRESS
 ~~~~~~~~
 
 Bits 7:0 give the number of blocks of the current job whose codes have been computed (0 to 240,
-held after the job ends). Bits 24:16 give the strip of the last compensated pixel, which holds
+held after the job ends). The count returns to 0 when the next job starts, once its strip is in and
+the previous job has ended. Bits 24:16 give the strip of the last compensated pixel, which holds
 while pixels pass uncompensated.
 
 MAP_BASE
 ~~~~~~~~
 
 Bits 31:10 hold the map's 1 KB-aligned base address in DRAM. Bits 9:0 read 0. A new base is used
-from the next burst that the fetcher or re-encoder issues.
+from the next burst that the fetcher or re-encoder issues, a write-back burst included.
 
 Base-grid windows
 ~~~~~~~~~~~~~~~~~
@@ -293,7 +298,7 @@ The load of a strip reads burst 0 of maps 0 to 5, then burst 1 of maps 0 to 5, a
 fetch request at most every second cycle, because its ARVALID register must empty first. The
 fetcher has four burst buffers, and burst i + 4 waits for the buffer of burst i. That buffer is free
 2n + 3 cycles after the first of its n beats, since it drains into the strip store at one 32-bit
-word a cycle.
+word a cycle. A burst of a dropped load writes nothing, and its buffer is free after its last beat.
 
 The table below holds with ARREADY high, the beats of each burst back to back, and no re-encoder
 reads. L is the number of rising edges from a burst's AR handshake to its first R beat, which the
@@ -368,47 +373,70 @@ map-base bounds.
 Where requests meet
 -------------------
 
-================================================  =================================================
-Case                                              Outcome
-================================================  =================================================
-Fetch and write-back on the same 128 B            The write burst waits until the fetch burst has
-                                                  all its data. Each block shows its old or its
-                                                  new code, whole.
-Fetch and re-encoder reads in the same cycle      Order is free. Both complete, and data is routed
-                                                  by RID.
-APB write to a base grid while decode or the      PSLVERR, nothing written.
-re-encoder may read it
-APB read of a base grid during decode             Taken; returns the stored word.
-Decode and re-encoder on base-grid port 1         Order is free. Decode goes first; the
-                                                  re-encoder waits.
-ARM while a job is receiving or being read        PSLVERR, JOB not latched.
-ARM while the previous job writes back            Taken. The new job starts once the previous
-                                                  one ends.
-ABORT in the cycle that a job ends                Order is free: JOB_DONE is set or not, and
-                                                  RENC_IDLE follows.
-Event in the cycle of its clearing write          The bit stays set.
-FRAME_START with its clearing write (1.2)         The bit stays set when both fall in one
-                                                  cycle.
-FRAME_START with an IRQ_EN write (1.2)            When they fall in one cycle, EVENTS and IRQ_EN
-                                                  change at edge 1, and ``irq`` rises at edge 2
-                                                  if bit 8 was written 1.
-IRQ_EN bit 8 set while FRAME_START is set (1.2)   ``irq`` rises one edge after the write reaches
-                                                  the register.
-FRAME_START with another event (1.2)              Both bits are set. UNDERRUN can come with it at
-                                                  strip 0, and SYNC_ERR for a ``pix_sof`` out of
-                                                  place, after which no strip 1 load starts.
-``pix_sof`` in the cycle of a CTRL write (1.2)    FRAME_START follows DISP_EN as it was before
-                                                  the write.
-MAP_BASE write while a strip loads                Order is free among the bursts not yet issued.
-MAP_BASE write against a fetch burst in flight    The burst keeps its address. Bursts of that map
-                                                  whose ARVALID rises two edges after the write
-                                                  lands, or later, use the new base. Each burst
-                                                  is read whole from one base.
-rst_n during an APB transfer                      PSLVERR. The access happens once before the
-                                                  reset, or not at all.
-presetn during an APB transfer                    The transfer is abandoned. The access happens
-                                                  once or not at all.
-rst_n during an AXI burst                         The DRAM port is reset with it. Bursts are
-                                                  abandoned.
-rst_n during a sense strip                        The front end's link is reset with it.
-================================================  =================================================
++--------------------------------------------------+---------------------------------------------------+
+| Case                                             | Outcome                                           |
++==================================================+===================================================+
+| Fetch and write-back on the same 128 B           | The write burst waits until the fetch burst has   |
+|                                                  | all its data. Each block shows its old or its     |
+|                                                  | new code, whole.                                  |
++--------------------------------------------------+---------------------------------------------------+
+| Fetch and re-encoder reads in the same cycle     | Order is free. Both complete, and data is routed  |
+|                                                  | by RID.                                           |
++--------------------------------------------------+---------------------------------------------------+
+| APB write to a base grid while decode or the     | PSLVERR, nothing written.                         |
+| re-encoder may read it                           |                                                   |
++--------------------------------------------------+---------------------------------------------------+
+| APB read of a base grid during decode            | Taken; returns the stored word.                   |
++--------------------------------------------------+---------------------------------------------------+
+| Decode and re-encoder on base-grid port 1        | Order is free. Decode goes first; the             |
+|                                                  | re-encoder waits.                                 |
++--------------------------------------------------+---------------------------------------------------+
+| ARM while a job is receiving or being read       | PSLVERR, JOB not latched.                         |
++--------------------------------------------------+---------------------------------------------------+
+| ARM while the previous job writes back           | Taken. The new job receives its strip at once and |
+|                                                  | reads old codes once the previous one ends.       |
++--------------------------------------------------+---------------------------------------------------+
+| ABORT in the cycle that a job ends               | Order is free: JOB_DONE is set or not, and        |
+|                                                  | RENC_IDLE follows.                                |
++--------------------------------------------------+---------------------------------------------------+
+| Event in the cycle of its clearing write         | The bit stays set.                                |
++--------------------------------------------------+---------------------------------------------------+
+| FRAME_START with its clearing write (1.2)        | The bit stays set when both fall in one           |
+|                                                  | cycle.                                            |
++--------------------------------------------------+---------------------------------------------------+
+| FRAME_START with an IRQ_EN write (1.2)           | When they fall in one cycle, EVENTS and IRQ_EN    |
+|                                                  | change at edge 1, and ``irq`` rises at edge 2     |
+|                                                  | if bit 8 was written 1.                           |
++--------------------------------------------------+---------------------------------------------------+
+| IRQ_EN bit 8 set while FRAME_START is set (1.2)  | ``irq`` rises one edge after the write reaches    |
+|                                                  | the register.                                     |
++--------------------------------------------------+---------------------------------------------------+
+| FRAME_START with another event (1.2)             | Both bits are set. UNDERRUN can come with it at   |
+|                                                  | strip 0, and SYNC_ERR for a ``pix_sof`` out of    |
+|                                                  | place, after which no strip 1 load starts.        |
++--------------------------------------------------+---------------------------------------------------+
+| ``pix_sof`` at edge 0 with a CTRL write that     | FRAME_START follows DISP_EN as it was before      |
+| reaches the register at edge 1 (1.2)             | the write.                                        |
++--------------------------------------------------+---------------------------------------------------+
+| MAP_BASE write while a strip loads               | Order is free among the bursts not yet issued.    |
++--------------------------------------------------+---------------------------------------------------+
+| MAP_BASE write against a fetch burst in flight   | The burst keeps its address. Bursts of that map   |
+|                                                  | whose ARVALID rises two edges after the write     |
+|                                                  | lands, or later, use the new base. Each burst     |
+|                                                  | is read whole from one base.                      |
++--------------------------------------------------+---------------------------------------------------+
+| rst_n during an APB transfer                     | PSLVERR. The access happens once before the       |
+|                                                  | reset, or not at all. When ``rst_n`` asserts less |
+|                                                  | than two ``pclk`` periods before the edge that    |
+|                                                  | raises ``apb_pready``, the transfer may end       |
+|                                                  | without PSLVERR, its access done once before the  |
+|                                                  | reset.                                            |
++--------------------------------------------------+---------------------------------------------------+
+| presetn during an APB transfer                   | The transfer is abandoned. The access happens     |
+|                                                  | once or not at all.                               |
++--------------------------------------------------+---------------------------------------------------+
+| rst_n during an AXI burst                        | The DRAM port is reset with it. Bursts are        |
+|                                                  | abandoned.                                        |
++--------------------------------------------------+---------------------------------------------------+
+| rst_n during a sense strip                       | The front end's link is reset with it.            |
++--------------------------------------------------+---------------------------------------------------+

@@ -249,7 +249,8 @@ EVENTS.SYNC_ERR and stops compensation from that pixel on:
 
 Compensation then restarts as after an enable. While the display path is not compensating, the
 stream is not checked, and a ``pix_sof`` without ``pix_sol`` neither starts compensation nor sets
-an error.
+an error. A bubble's ``pix_sof`` and ``pix_sol`` are not checked and start neither compensation nor
+FRAME_START.
 
 Re-encoder
 ----------
@@ -267,7 +268,7 @@ columns 0 to 959, then rows 1, 2 and 3), the last with ``sns_last``. A sensed va
 16-bit number in the map's units. ``sns_last`` on any other value, or value 3,840 without it, sets
 EVENTS.SENSE_ERR, and the job writes nothing back and ends. An early ``sns_last`` ends the strip at
 that value. After a value 3,840 without ``sns_last`` the values are discarded through the next
-``sns_last``.
+``sns_last`` as a drain (STATUS.DRAINING).
 
 Once the strip is in, the re-encoder reads the strip's old codes over AXI, decodes each block and
 forms the target:
@@ -279,9 +280,9 @@ forms the target:
    T(r, c) = sat(D + ((w (S - D)) >>> 8))
 
 It then encodes T as given under Quantizer and least-error select, trying K settings a cycle, and
-writes the new codes back in place. The blend weight ``w`` is 0 to 256, so 256 takes the sensed
-value and 0 keeps the decoded one. The re-encoder handles one block every ``ceil(8 / K)`` cycles.
-K is a parameter of the top, 1 to 4.
+writes the new codes back to the strip's addresses. The blend weight ``w`` is 0 to 256, so 256
+takes the sensed value and 0 keeps the decoded one. The re-encoder handles one block every
+``ceil(8 / K)`` cycles. K is a parameter of the top, 1 to 4.
 
 Buffers and bursts
 ~~~~~~~~~~~~~~~~~~
@@ -298,6 +299,8 @@ Abort and disable
 
 CMD.ABORT and clearing CTRL.RENC_EN both stop the job. The re-encoder issues no new burst, finishes
 every burst it has started (a write burst with all its beats), and then sets STATUS.RENC_IDLE.
+A job that has issued all eight write bursts when it stops ends with JOB_DONE after its last write
+response.
 
 If the sense link has a strip in progress when the job stops, the sense writer keeps ``sns_ready``
 high and discards values through that strip's ``sns_last`` (STATUS.DRAINING), so that the next job
@@ -380,7 +383,7 @@ released through its own two-flop synchronizer, which ``test_mode`` bypasses.
 - ``rst_n`` alone clears every register of the clk domain (CTRL, map bases, JOB, EVENTS, IRQ_EN to
   its reset value) and every pipeline valid. The SRAM contents are kept. While it is asserted
   ``drv_valid``, ``sns_ready``, ``irq`` and every AXI valid and ready are low, pixels are dropped,
-  and an APB transfer completes with PSLVERR and changes nothing.
+  and an APB transfer ends as the interface specification gives (section "Where requests meet").
 - ``presetn`` alone returns the APB side to idle. A transfer in progress is abandoned: the
   register access behind it happens once or not at all, and never with a partly cleared address
   or data, because the bridge's payload registers have no reset and change only when a request
