@@ -260,7 +260,17 @@ module cmp_reencode #(
   // OLD CODE READS
   logic can_read;
 
+`ifdef CMP_RENC_WITHDRAW
+  logic withdraw_read;
+
+  // A request that the AXI master has not taken when the job stops is withdrawn and uncounted,
+  // so the stopped job issues no further burst.
+  assign withdraw_read = (stopping | abort_now) & ar_valid & ~ar_ready;
+  assign can_read = running & ~abort_now & ~ar_valid & (read_issued != 4'd8)
+                  & (read_issued < write_sent + 4'd2);
+`else
   assign can_read = running & ~ar_valid & (read_issued != 4'd8) & (read_issued < write_sent + 4'd2);
+`endif
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,6 +290,11 @@ module cmp_reencode #(
         if (can_read) begin
           ar_valid <= 1'b1;
           read_issued <= read_issued + 4'd1;
+`ifdef CMP_RENC_WITHDRAW
+        end else if (withdraw_read) begin
+          ar_valid <= 1'b0;
+          read_issued <= read_issued - 4'd1;
+`endif
         end else if (ar_ready) begin
           ar_valid <= 1'b0;
         end
@@ -297,6 +312,10 @@ module cmp_reencode #(
     if (can_read) begin
       ar_addr <= {job_base + 22'(job_strip), read_issued[2:0], 7'd0};
       ar_len <= (read_issued == 4'd7) ? 8'd7 : 8'd15;
+`ifdef CMP_RENC_WITHDRAW
+    end else if (ar_valid) begin
+      ar_addr[31:10] <= job_base + 22'(job_strip);
+`endif
     end
   end
 
@@ -840,8 +859,19 @@ module cmp_reencode #(
   logic [5:0] write_slot;
 
   assign burst_end = (write_issued == 4'd7) ? 8'd240 : {write_issued[2:0] + 3'd1, 5'd0};
+
+`ifdef CMP_RENC_WITHDRAW
+  logic withdraw_write;
+
+  // An untaken write-back burst, waiting for the channel or held behind a fetch of its line, is
+  // withdrawn in the same way, so no codes are written after the stop.
+  assign withdraw_write = (stopping | abort_now) & aw_valid & ~aw_ready;
+  assign can_write = running & ~abort_now & ~aw_valid & ~w_active & (write_issued != 4'd8)
+                   & (blocks_done >= burst_end);
+`else
   assign can_write = running & ~aw_valid & ~w_active & (write_issued != 4'd8)
                    & (blocks_done >= burst_end);
+`endif
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -863,6 +893,11 @@ module cmp_reencode #(
         if (can_write) begin
           aw_valid <= 1'b1;
           write_issued <= write_issued + 4'd1;
+`ifdef CMP_RENC_WITHDRAW
+        end else if (withdraw_write) begin
+          aw_valid <= 1'b0;
+          write_issued <= write_issued - 4'd1;
+`endif
         end else if (aw_ready) begin
           aw_valid <= 1'b0;
         end
@@ -890,6 +925,10 @@ module cmp_reencode #(
       aw_addr <= {job_base + 22'(job_strip), write_issued[2:0], 7'd0};
       aw_len <= (write_issued == 4'd7) ? 8'd7 : 8'd15;
       write_buffer <= write_issued[0];
+`ifdef CMP_RENC_WITHDRAW
+    end else if (aw_valid) begin
+      aw_addr[31:10] <= job_base + 22'(job_strip);
+`endif
     end
   end
 

@@ -196,6 +196,9 @@ module bormio_cmp_lockstep_tb;
 `ifdef CMP_FAST_GRADE
     defines = {defines, " CMP_FAST_GRADE"};
 `endif
+`ifdef CMP_RENC_WITHDRAW
+    defines = {defines, " CMP_RENC_WITHDRAW"};
+`endif
     if (!$value$plusargs("cycle_log=%s", cycle_path) || !$value$plusargs("axi_log=%s", axi_path)) begin
       $fatal(1, "+cycle_log=FILE and +axi_log=FILE are required");
     end
