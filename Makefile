@@ -14,6 +14,7 @@ include native/native.mk fast/fast.mk fast/checks.mk
 include fast/checks_function.mk tools/lockstep.mk
 include spare/spare.mk metal/metal.mk
 include tests/bench_revision.mk
+include tests/bench_withdraw.mk
 
 .PHONY: all synth floorplan place cts route eco gds handoff check-floorplan picture clean FORCE
 .DELETE_ON_ERROR:
