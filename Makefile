@@ -12,7 +12,7 @@ include $(wildcard flow/settings/*.mk)
 include eco/kit_setup.mk eco/kit_eco.mk
 include native/native.mk fast/fast.mk fast/checks.mk
 include fast/checks_function.mk tools/lockstep.mk
-include spare/spare.mk metal/metal.mk
+include metal/metal.mk
 include tests/bench_revision.mk
 include tests/bench_withdraw.mk
 
@@ -33,7 +33,7 @@ endef
 synth: $(SYNTH_DIR)/bormio_cmp.v
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings/platform.mk)
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings/platform.mk $(SYNTH_STAMP_EXTRA))
 
 $(SYNTH_DIR)/bormio_cmp.v: $(SYNTH_DIR)/inputs.sha
 	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
@@ -363,27 +363,24 @@ signoff-functions: $(KIT_ECO_DIR)/manifest.txt
 signoff-early: $(FLOW_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/early
 
-# The whole sign-off: the command on the six configurations, the frozen block, the kit-update
-# ECO, the native build of the updated kit, the spare base, the metal revision and the 111 MHz
-# grade, then the project's own scripts on each layout. Every step runs, and the target fails if any of them
+# The whole sign-off: the command on the five configurations, the frozen block, the kit-update
+# ECO, the native build of the updated kit, the metal revision and the 111 MHz grade, then the
+# project's own scripts on each layout. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_LAYOUTS can narrow it to some layouts.
 SIGNOFF_SCRIPTS = check-floorplan scan-flush clock-tree-report dout-load xprop
 SIGNOFF_ECO_CONFIG = signoff/bormio_cmp_eco.toml
 SIGNOFF_ECO_SCRIPTS = kit-rcx-check kit-rcx-check-negative kit-eco-banned-negative kit-eco-checks
 SIGNOFF_NATIVE_CONFIG = signoff/bormio_cmp_native.toml
 SIGNOFF_NATIVE_SCRIPTS = native-banned-negative native-handoff native-checks
-SIGNOFF_SPARE_CONFIG = signoff/bormio_cmp_spare.toml
-SIGNOFF_SPARE_SCRIPTS = spare-checks
 SIGNOFF_METAL_CONFIG = signoff/bormio_cmp_metal.toml
-SIGNOFF_METAL_SCRIPTS = bench-revision-negative metal-paths-negative metal-checks
+SIGNOFF_METAL_SCRIPTS = bench-revision-negative bench-withdraw-negative metal-banned-negative metal-checks
 SIGNOFF_FAST_CONFIG = signoff/bormio_cmp_fast.toml
 SIGNOFF_FAST_SCRIPTS = fast-negatives fast-checks
-SIGNOFF_LAYOUTS ?= frozen eco native spare metal fast
+SIGNOFF_LAYOUTS ?= frozen eco native metal fast
 
 signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO_DIR)/3_final.gds) \
          $(if $(filter native,$(SIGNOFF_LAYOUTS)),$(NATIVE_DIR)/6_final.gds) \
-         $(if $(filter spare,$(SIGNOFF_LAYOUTS)),$(SPARE_DIR)/3_final.gds) \
-         $(if $(filter metal,$(SIGNOFF_LAYOUTS)),$(METAL_DIR)/3_final.gds $(METAL_SYNTH_DIR)/bormio_cmp.v) \
+         $(if $(filter metal,$(SIGNOFF_LAYOUTS)),metal $(KIT_ECO_DIR)/manifest.txt) \
          $(if $(filter fast,$(SIGNOFF_LAYOUTS)),$(FAST_DIR)/6_final.gds)
 	python3 scripts/power_sources.py $(FLOW_DIR)/6_final.def signoff/bormio_cmp.power.toml
 	status=0; \
@@ -398,10 +395,6 @@ signoff: $(FLOW_DIR)/6_final.gds $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(KIT_ECO
 	if [ -n "$(filter native,$(SIGNOFF_LAYOUTS))" ]; then \
 	  signoff run $(SIGNOFF_NATIVE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/native || status=1; \
 	  for step in $(SIGNOFF_NATIVE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
-	fi; \
-	if [ -n "$(filter spare,$(SIGNOFF_LAYOUTS))" ]; then \
-	  signoff run $(SIGNOFF_SPARE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/spare || status=1; \
-	  for step in $(SIGNOFF_SPARE_SCRIPTS); do $(MAKE) --no-print-directory $$step || status=1; done; \
 	fi; \
 	if [ -n "$(filter metal,$(SIGNOFF_LAYOUTS))" ]; then \
 	  signoff run $(SIGNOFF_METAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/metal || status=1; \

@@ -2,7 +2,7 @@ include = ["signoff/bormio_cmp_metal.limits.toml", "signoff/bormio_cmp.power.tom
 design = "design_metal.json"
 
 [vars]
-layout = "build/metal/3_final"
+layout = "build/metal/kit_eco/3_final"
 
 [files]
 synth = "build/metal/synth/bormio_cmp.v"
@@ -26,14 +26,15 @@ name = "ff_n40C_1v95"
 rcx = "build/kit_eco/rules.openrcx.sky130A.min.kit_eco.calibre"
 
 # FROZEN LAYOUT
-# The frame event is taken in metal and via layers alone on the spare base: the same cells in the
-# same places, fill too, with only the connections of spare cells and of the two pins that the
-# change takes over made again.
+# The kit update is taken by ECO on the revision's own layout from the frozen block's flow. The
+# ECO may size cells, add and remove buffers and inverter pairs and copy clock buffers, so
+# placement, netlist and clock tree are not held; the ports, their pins and order, the outline and
+# the logic are.
 
 [frozen]
-start = "build/spare/3_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "a change of function after the base masks, taken on spare cells in met1 to met5 and their vias"
+start = "build/metal/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the kit update is taken by ECO on the revision's layout, whose interface and function stay"
 
 # MACROS
 
