@@ -21,9 +21,9 @@ fast-negatives:
 # BANNED CELLS AT EVERY STAGE
 FAST_STAGE_NETLISTS = $(FAST_SYNTH_DIR)/bormio_cmp.v $(FAST_DIR)/2_floorplan.def $(FAST_DIR)/3_place.v \
                       $(FAST_DIR)/4_cts.v $(FAST_DIR)/5_route.v $(FAST_MEASURE_DIR)/5_eco.v $(FAST_MEASURE_DIR)/5_fix.v \
-                      $(FAST_FINAL).v
+                      $(FAST_MEASURE_DIR)/5_fix_eco.v $(FAST_FINAL).v
 
-fast-banned: $(FAST_FINAL).gds $(FAST_MEASURE_DIR)/5_eco.v $(FAST_MEASURE_DIR)/5_fix.v
+fast-banned: $(FAST_FINAL).gds $(FAST_MEASURE_DIR)/5_eco.v $(FAST_MEASURE_DIR)/5_fix.v $(FAST_MEASURE_DIR)/5_fix_eco.v
 	status=0; for netlist in $(FAST_STAGE_NETLISTS); do \
 	  python3 eco/banned_count.py $$netlist --banned $(KIT_ECO_BANNED) || status=1; \
 	done; exit $$status
@@ -35,6 +35,10 @@ $(FAST_MEASURE_DIR)/5_eco.v: $(FAST_DIR)/5_eco.odb
 $(FAST_MEASURE_DIR)/5_fix.v: $(FAST_FIX_DIR)/5_route.odb
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(call layout,/dev/stdin,$(FAST_MEASURE_DIR)/5_fix_netlist.log)
+
+$(FAST_MEASURE_DIR)/5_fix_eco.v: $(FAST_FIX_DIR)/5_eco.odb
+	mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(call layout,/dev/stdin,$(FAST_MEASURE_DIR)/5_fix_eco_netlist.log)
 
 # The count must fail on the frozen layout's components.
 fast-banned-negative: $(FLOW_DIR)/6_final.gds $(KIT_ECO_DIR)/manifest.txt

@@ -101,9 +101,21 @@ $(FAST_FIX_DIR)/5_route.odb: $(FAST_FIX_DIR)/fix.sha
 $(FAST_FIX_DIR)/5_eco.odb: $(FAST_FIX_DIR)/5_route.odb
 	$(subst FLOW_DIR=$(FAST_DIR),FLOW_DIR=$(FAST_FIX_DIR),$(FAST_ENV)) $(call layout,native/eco.tcl,$(FAST_FIX_DIR)/5_eco.log)
 
+# DELAYED INPUT
+# A scripted stage on the last routed database: the listed register pins get one buffer, and only
+# its nets are routed again.
+FAST_INPUT_ENV = FAST_FIX_DIR=$(FAST_FIX_DIR) FAST_DELAYED_INPUT_PINS="$(FAST_DELAYED_INPUT_PINS)" \
+  FAST_INPUT_DELAY_BUFFER=$(FAST_INPUT_DELAY_BUFFER)
+
+$(FAST_FIX_DIR)/input.sha: $(FAST_FIX_DIR)/5_eco.odb FORCE
+	$(call stamp,$(FAST_FIX_DIR)/5_eco.odb fast/input_delay.tcl fast/fix.mk $(FAST_LAYOUT_INPUTS))
+
+$(FAST_FIX_DIR)/5_input.odb: $(FAST_FIX_DIR)/input.sha
+	$(FAST_ENV) $(FAST_INPUT_ENV) $(call layout,fast/input_delay.tcl,$(FAST_FIX_DIR)/input_delay.log)
+
 # FINAL VIEWS AND GDS
-$(FAST_DIR)/6_final.odb: $(FAST_FIX_DIR)/5_eco.odb flow/final.tcl
-	$(FAST_ENV) FINAL_START=$(FAST_FIX_DIR)/5_eco.odb $(call layout,flow/final.tcl,$(FAST_DIR)/6_final.log)
+$(FAST_DIR)/6_final.odb: $(FAST_FIX_DIR)/5_input.odb flow/final.tcl
+	$(FAST_ENV) FINAL_START=$(FAST_FIX_DIR)/5_input.odb $(call layout,flow/final.tcl,$(FAST_DIR)/6_final.log)
 
 $(FAST_DIR)/6_final.gds: $(FAST_DIR)/6_final.odb flow/gds.py
 	GDS_DEF=$(FAST_DIR)/6_final.def GDS_OUT=$@ python3 flow/gds.py > $(FAST_DIR)/6_final_gds.log 2>&1

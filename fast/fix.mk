@@ -7,3 +7,12 @@
 FAST_DELAYED_CLOCK_PINS = u_base_grid_0.u_macro/clk1 u_base_grid_1.u_macro/clk1
 FAST_DELAY_BUFFER = sky130_fd_sc_hd__clkbuf_2
 FAST_DELAY_STAGES = 2
+
+# DELAYED INPUT
+# The AXI master's B-channel registers sit on a leaf 0.41 ns after the reference pin of the AXI
+# input budget, and the routed ECO repairs hold at ff alone. At tt axi_bvalid reached their
+# enables 0.8 ps early in sign-off. One buf_2 in front of the five enables adds about 0.1 ns, and
+# the path keeps over 1 ns of setup at ss.
+FAST_DELAYED_INPUT_PINS = u_axi_master.b_id_q[0]/DE u_axi_master.b_id_q[1]/DE u_axi_master.b_id_q[2]/DE \
+                          u_axi_master.b_id_q[3]/DE u_axi_master.renc_b_resp[1]/DE
+FAST_INPUT_DELAY_BUFFER = sky130_fd_sc_hd__buf_2
