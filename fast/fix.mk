@@ -10,9 +10,10 @@ FAST_DELAY_STAGES = 2
 
 # DELAYED INPUT
 # The AXI master's B-channel registers sit on a leaf 0.41 ns after the reference pin of the AXI
-# input budget, and the routed ECO repairs hold at ff alone. At tt axi_bvalid reached their
-# enables 0.8 ps early in sign-off. One buf_2 in front of the five enables adds about 0.1 ns, and
-# the path keeps over 1 ns of setup at ss.
+# input budget, and the routed ECO repairs hold at ff alone. At tt axi_bvalid reached five of
+# their enables 0.8 ps early in sign-off. One buf_2 in front of all six enables adds about 0.1 ns,
+# and the path keeps over 0.9 ns of setup at ss. With five alone, the lighter input net brought the
+# sixth 48 ps early.
 FAST_DELAYED_INPUT_PINS = u_axi_master.b_id_q[0]/DE u_axi_master.b_id_q[1]/DE u_axi_master.b_id_q[2]/DE \
-                          u_axi_master.b_id_q[3]/DE u_axi_master.renc_b_resp[1]/DE
+                          u_axi_master.b_id_q[3]/DE u_axi_master.renc_b_resp[0]/DE u_axi_master.renc_b_resp[1]/DE
 FAST_INPUT_DELAY_BUFFER = sky130_fd_sc_hd__buf_2
