@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs every CI step, even after a failure, and ends with the count of steps passed and failed.
 set -u
-steps=(tool-check model-test signoff-functions bench-revision-negative gds check-floorplan check-floorplan-negative check-flow check-flow-negative signoff-early
+steps=(tool-check model-test signoff-functions bench-revision-negative bench-withdraw-negative gds check-floorplan check-floorplan-negative check-flow check-flow-negative signoff-early
        equivalence-routed xprop xprop-bug scan-flush scan-flush-bug dout-load dout-load-negative
        kit-setup kit-eco-banned-negative native-place native-check-floorplan-placed
        fast-preprocess fast-preprocess-negative fast-lockstep fast-lockstep-negative fast-place fast-check-floorplan-placed)
