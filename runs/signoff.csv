@@ -39,20 +39,20 @@ bormio_cmp_fast,bench_cycles,27295
 bormio_cmp_fast,bench_display_latency_cycles,12
 bormio_cmp_fast,bench_display_pixels_per_cycle,1
 bormio_cmp_fast,bench_reencode_cycles_per_block,3
-bormio_cmp_fast,cell_area_um2,1.63817e+06
+bormio_cmp_fast,cell_area_um2,1.6067e+06
 bormio_cmp_fast,core_area_um2,6.65002e+06
 bormio_cmp_fast,die_area_um2,6.75713e+06
 bormio_cmp_fast,die_aspect,1.5
 bormio_cmp_fast,excepted_endpoints,1500
 bormio_cmp_fast,exceptions,13
-bormio_cmp_fast,hold_slack_ns,0.001154
+bormio_cmp_fast,hold_slack_ns,0.021662
 bormio_cmp_fast,max_delays_ns,30
 bormio_cmp_fast,period_ns,9
-bormio_cmp_fast,power_mw,225.921
-bormio_cmp_fast,setup_slack_ns,-0.042521
-bormio_cmp_fast,synth_cells,91603
-bormio_cmp_fast,timed_endpoints,121314
-bormio_cmp_fast,wire_length_um,6.93033e+06
+bormio_cmp_fast,power_mw,217.066
+bormio_cmp_fast,setup_slack_ns,0.081365
+bormio_cmp_fast,synth_cells,91831
+bormio_cmp_fast,timed_endpoints,121318
+bormio_cmp_fast,wire_length_um,6.87971e+06
 bormio_cmp_metal,bench_cycles,26270
 bormio_cmp_metal,bench_display_latency_cycles,12
 bormio_cmp_metal,bench_display_pixels_per_cycle,1
