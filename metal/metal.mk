@@ -29,7 +29,7 @@ metal-xprop-rtl:
 	$(call simulate_xprop,$(METAL_DEFINES:%=-D%) $(RTL_FILES),$(XPROP_DIR)/rtl_metal)
 
 # The pin list must equal release 1.0's byte for byte.
-metal-handoff: metal $(HANDOFF_DIR)/bormio_cmp.lef
+metal-handoff: metal $(BUILD_DIR)/handoff/bormio_cmp.lef
 	$(METAL_MAKE) kit-eco-handoff
 	cmp $(METAL_DIR)/handoff_kit_eco/bormio_cmp_pins.csv $(HANDOFF_DIR)/bormio_cmp_pins.csv
 
