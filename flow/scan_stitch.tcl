@@ -79,7 +79,7 @@ proc avoid_at_end {inst} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
-    if {[tied $driver]} {
+    if {[regexp {__conb} [[$driver getMaster] getName]]} {
       return 1
     }
     if {[dict exists $domain_of $driver] && [dict get $domain_of $driver] ne [dict get $domain_of $inst]} {
@@ -87,34 +87,6 @@ proc avoid_at_end {inst} {
     }
   }
   return 0
-}
-
-# Placement's repair may carry a tie cell's value through buffers and inverters, which the tie step
-# later replaces by a tie cell at the register, so a driver counts as tied through them.
-proc tied {driver} {
-  while {1} {
-    set master [[$driver getMaster] getName]
-    if {[regexp {__conb} $master]} {
-      return 1
-    }
-    if {![regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} $master]} {
-      return 0
-    }
-    set net [pin_net $driver A]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set next [$iterm getInst]
-      }
-    }
-    if {$next eq ""} {
-      return 0
-    }
-    set driver $next
-  }
 }
 
 # ORDER BY LOCATION
