@@ -5,14 +5,31 @@
 METAL_DIR = $(BUILD_DIR)/metal
 METAL_DEFINES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_metal.json"))["defines"]))')
 METAL_SYNTH_DIR = $(METAL_DIR)/synth
-METAL_FINAL = $(METAL_DIR)/kit_eco/3_final
+METAL_CHAIN_DIR = $(METAL_DIR)/final
+METAL_FINAL = $(METAL_CHAIN_DIR)/4_final
 METAL_MAKE = SYNTH_DEFINES="$(METAL_DEFINES)" $(MAKE) --no-print-directory BUILD_DIR=$(METAL_DIR) \
-             SYNTH_STAMP_EXTRA=design_metal.json EQUIVALENCE_DEFINES="$(METAL_DEFINES)"
+             SYNTH_STAMP_EXTRA=design_metal.json EQUIVALENCE_DEFINES="$(METAL_DEFINES)" KIT_ECO_FINAL=$(METAL_FINAL)
 
 .PHONY: metal metal-checks metal-xprop-rtl metal-handoff metal-clock-tree-paths metal-banned-negative
 
-metal:
+metal: $(KIT_ECO_DIR)/manifest.txt
 	$(METAL_MAKE) kit-eco
+	$(MAKE) --no-print-directory $(METAL_FINAL).gds
+
+# CHAIN ENDS
+# A scripted stage on the ECO's routed layout: a chain that the stitcher ended on a register loaded
+# from a tie cell (the tie step adds that tie after stitching) takes its last two flops in the
+# other order, and hold is repaired on the new scan wires.
+$(METAL_CHAIN_DIR)/chain_end.sha: FORCE
+	$(call stamp,$(METAL_DIR)/kit_eco/3_final.odb metal/chain_end.tcl $(LAYOUT_INPUTS))
+
+$(METAL_FINAL).odb: $(METAL_CHAIN_DIR)/chain_end.sha
+	METAL_CHAIN_START=$(METAL_DIR)/kit_eco/3_final.odb METAL_CHAIN_DIR=$(METAL_CHAIN_DIR) \
+	  $(call layout,metal/chain_end.tcl,$(METAL_CHAIN_DIR)/chain_end.log)
+	grep '^chain_end:' $(METAL_CHAIN_DIR)/chain_end.log
+
+$(METAL_FINAL).gds: $(METAL_FINAL).odb flow/gds.py
+	GDS_DEF=$(METAL_FINAL).def GDS_OUT=$@ python3 flow/gds.py > $(METAL_CHAIN_DIR)/4_final_gds.log 2>&1
 
 # OWN SCRIPTS ON THE METAL REVISION
 metal-checks: metal

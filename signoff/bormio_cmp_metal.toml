@@ -2,7 +2,7 @@ include = ["signoff/bormio_cmp_metal.limits.toml", "signoff/bormio_cmp.power.tom
 design = "design_metal.json"
 
 [vars]
-layout = "build/metal/kit_eco/3_final"
+layout = "build/metal/final/4_final"
 
 [files]
 synth = "build/metal/synth/bormio_cmp.v"
@@ -29,12 +29,13 @@ rcx = "build/kit_eco/rules.openrcx.sky130A.min.kit_eco.calibre"
 # The kit update is taken by ECO on the revision's own layout from the frozen block's flow. The
 # ECO may size cells, add and remove buffers and inverter pairs and copy clock buffers, so
 # placement, netlist and clock tree are not held; the ports, their pins and order, the outline and
-# the logic are.
+# the logic are, but for the scan pins that the chain-end stage moves.
 
 [frozen]
 start = "build/metal/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the kit update is taken by ECO on the revision's layout, whose interface and function stay"
+except = ["scan_out[7]", "u_reencode.g_candidate[1].u_candidate.partial_q[195]", "u_reencode.g_candidate[1].u_candidate.square_q[674]"]
+reason = "the kit update is taken by ECO on the revision's layout, whose interface and function stay; the exceptions are scan chain 7's end, where its last untied flop moves behind the five flops loaded from tie cells and drives the scan output"
 
 # MACROS
 
