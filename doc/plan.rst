@@ -1006,6 +1006,34 @@ the recorded digests and ran ``signoff run --release`` on the spare base and the
 and the project's scripts passed on both (runs/release_1_2.rst). The metal revision therefore
 replaces the ECO layout as the layout to integrate.
 
+Rebuilt metal revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+A re-encoder burst is counted when the re-encoder raises its request, and the AXI master takes it
+only once the master's own address register is free and, for a write, no fetch of the same 128 B
+is in flight. So a request can wait for tens to hundreds of cycles. The re-encoder withdraws a
+request that the master has not taken when its job stops, and uncounts it, and raises none in the
+cycle that the stop arrives. While a request waits, its base is taken again from MAP_BASE every
+cycle, as the fetcher's is. This is what Abort and disable and the interface's MAP_BASE rule
+require. It sits behind the define ``CMP_RENC_WITHDRAW``, which ``design_metal.json`` and
+``design_fast.json`` set. ``design.json`` keeps release 1.0's design, so the frozen block, the ECO
+layout, the native build and the spare base keep the old behaviour, in which a request waiting at
+a stop still goes out after it with the base that it had when raised.
+
+The change adds 388 synthesized cells, against the frame event's 25 gates, and changes the load
+enables of 44 address registers, so the metal revision is built again by a new run rather than on
+spares.
+``make metal`` synthesizes the RTL of ``design_metal.json`` with the frozen flow's settings, runs the
+frozen block's flow and then the kit-update ECO on its routed database, in ``build/metal/``. A
+last scripted stage swaps the last two flops of a scan chain that the stitcher ended on a register
+loaded from a tie cell, since placement's repair can feed such a register through a buffer that
+the stitcher takes for logic. Its checks are the ECO layout's scripts on the final layout, and
+sign-off's [frozen] table holds the ECO's rules against the revision's own routed layout, with the
+reordered chain end as its one exception. The rebuilt revision has no spare islands. The
+spare base, the metal change and their scripts (``spare/``, ``metal/plan.py``, ``metal/metal.tcl``,
+``metal/paths.py`` and ``signoff/bormio_cmp_spare.toml``) stay in the tree outside the build, and
+run at commit f13b675, where ``make spare`` and ``make metal`` build release 1.2's two layouts.
+
 Release 1.3: a 111 MHz speed grade
 ----------------------------------
 
@@ -1046,9 +1074,8 @@ What the grade keeps
   with this block's clock. Each port path therefore gives up the whole 1.0 ns, and a port path
   must start or end at a register by its pin. The crossing and reset bounds keep their 10.0 ns.
 
-``make``, ``make kit-eco``, ``make spare`` and ``make metal`` keep their release digests, and
-``design.json`` and ``design_metal.json`` synthesize to the same netlists as before, since every
-change sits behind ``CMP_FAST_GRADE``.
+``make`` and ``make kit-eco`` keep their release digests, and ``design.json`` synthesizes to the same
+netlist as before, since every change of the grade sits behind ``CMP_FAST_GRADE``.
 
 Stage budget
 ~~~~~~~~~~~~

@@ -1,0 +1,150 @@
+Re-encoder requests at a stop
+=============================
+
+The re-encoder raised a read or write-back request, counted it and latched its address from the
+job's map base in one edge, and the AXI master took it only once its own address register was
+free and, for a write, no fetch of the same 128 B was in flight. Nothing touched a request that the
+master had not yet taken. So a request queued behind a burst that waited for ARREADY or AWREADY,
+or a write-back held behind a fetch of its line, went out after an ABORT or a RENC_EN clear, and
+a request that waited across a MAP_BASE write went out at the old base. The plan's Abort and
+disable and the interface's MAP_BASE rule both forbid this.
+
+Change
+------
+
+Behind ``CMP_RENC_WITHDRAW`` (``design_metal.json`` and ``design_fast.json``), the re-encoder
+withdraws and uncounts an untaken request when its job stops, raises none in the cycle that the
+abort arrives, and loads the base of a waiting request again every cycle (commit 84df31f).
+``design.json`` is unchanged, and its synthesis still gives release 1.0's netlist, so the frozen
+block, the ECO layout, the native build and the spare base keep the fault.
+
+The bench's ``renc_stop`` test (commit f1f750c) holds ARREADY, AWREADY or a fetch that a
+write-back waits behind across the stop or the base write, and judges the AXI ports and STATUS
+from two edges after the write lands:
+
+================================================  ===========================  ==================
+Case                                              Without the define           With it (10, 9 ns)
+================================================  ===========================  ==================
+ABORT, old-code read waiting for ARREADY          burst 1 read after the stop  pass
+RENC_EN clear, same                               read after the stop          pass
+ABORT, write-back held behind a fetch             16 beats written after it    pass
+RENC_EN clear, same                               burst after the stop         pass
+MAP_BASE write, read waiting for ARREADY          next read at the old base    pass
+ABORT or RENC_EN clear, write waiting on AWREADY  pass                         pass
+================================================  ===========================  ==================
+
+Seeds 1 to 10 gave the same outcome in the simulator. ``make bench-withdraw-negative`` runs the
+test on the RTL without the define and passes only on those five case failures. The AWREADY cases
+pass without the define too. The bench's memory model takes write data only after it has
+accepted the address, so while the second write burst waits, the re-encoder's write stays active
+and no third burst can be queued behind it. Those two cases check the rule but cannot show the
+fault; the held-behind-a-fetch cases show the write side of it.
+
+Metal revision, rebuilt
+-----------------------
+
+The change adds 388 synthesized cells (93,372 against 92,984) and changes the load enables of 44
+address registers, against the 25 gates that the frame event took on spares, so the revision is
+built again: ``make metal`` synthesizes ``design_metal.json`` with the frozen flow's settings and
+runs the frozen flow and the kit-update ECO in ``build/metal/`` (commit 9f0605e).
+
+The first build (DEF ec06898d) passed ``signoff run --only slack,electrical,clocks`` with +0.089 ns
+of setup at ss, +0.082 ns of hold at ff, 0.359 ns of port skew and 146.2 ps of clock-pin slew at
+tt, but its floorplan check failed on the final layout:
+
+.. code-block:: text
+
+   FAIL chain 7 ends on u_reencode.g_candidate\[1\].u_candidate.partial_q\[167\]$_DFF_P_, a synchronizer's first stage or a constant register
+
+Placement's repair had fed that register's data from a tie cell through a buffer, so the stitcher
+saw a buffer and let it end the chain, and the tie step then gave it a tie cell of its own. A
+stitcher that follows buffers back to a tie cell (commit cfdce01) moved chain 7's end, and the
+layout that followed from the new placement missed setup in the kit-update ECO: its three repair
+rounds ended at -0.215 ns, worst on the re-encoder's clock-gate enable, with the repair finding no
+step worth its area:
+
+.. code-block:: text
+
+   kit eco round 3: 0 slew or capacitance violations, setup -0.215 ns, hold 0.025 ns
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The same RTL had given +0.031 ns in the ECO with the first placement, so the placement's small
+change, not the logic, moved the ECO's result. We went back to the first stitcher (commit c972ab7),
+which rebuilds the first layout, and mend the one tied chain end on the routed layout instead: a
+scripted stage after the ECO (``metal/chain_end.tcl``) swaps the last two flops of such a chain,
+moving only their scan pins and the scan output's first load, repairs hold on the new scan wires
+at the fast corner with the scaled rules, and routes only the changed nets.
+
+111 MHz grade, rebuilt
+----------------------
+
+``make fast`` rebuilt the grade with the define. The re-encoder's bilinear base, which had missed by
+43 ps after three attempts, now meets setup, and the AXI read registers no longer sit on an early
+leaf. The quick run on the rebuilt layout (``signoff run --only slack,electrical,clocks``) missed
+only hold at tt:
+
+.. code-block:: text
+
+   fail hold/func/tt_025C_1v80: -0.000823 ns (at least 0), axi_bvalid to u_axi_master.b_id_q[0]$_DFFE_PP_/DE; 5 of 59727 endpoints miss
+
+The B-channel registers sit on a leaf 0.41 ns after the reference pin of the AXI input budget,
+and the routed ECO repairs hold at ff alone. A scripted stage after the last routed ECO puts one
+buf_2 in front of their enables and routes only its nets (``fast/input_delay.tcl``, commit
+2ab2a63). With five enables behind it, the lighter input net brought the sixth 48 ps early at tt
+(-0.0486 ns), so the buffer takes all six (commit 30f02b4):
+
+===========================  ====================  ==================  ==================
+Figure                       Before (8ef685c)      Rebuilt, no stage   Rebuilt, 6 enables
+===========================  ====================  ==================  ==================
+Setup at ss                  -0.043 ns             +0.081 ns           +0.081 ns
+Hold, worst corner           +0.015 ns (ff)        -0.0008 ns (tt)     +0.022 ns (tt)
+Port skew                    0.623 ns              0.246 ns            (whole run)
+Clock-pin slew at tt         143.2 ps              133.3 ps            (whole run)
+===========================  ====================  ==================  ==================
+
+``make fast-clock-tree-report`` passed on the rebuilt layout, with the port spread within 0.5 ns
+and the latest arrival and skew within 0.3 ns of the estimate. The setup, port skew and clock-tree
+report rows left signoff/pending.
+
+Release run of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 7ee308d rebuilt the grade with ``make fast`` to the working tree's DEF
+(dca39efa). ``signoff run signoff/bormio_cmp_fast.toml --record --only design,bench,size,
+placement,routing,power,slack,exceptions,constrained,sdc,goals,record`` wrote its figures (commit
+8620564), and a combined ``--release --record`` run is refused by the command ("CI and releases
+compare figures with the record; write it in a run of your own"). ``signoff run
+signoff/bormio_cmp_fast.toml --release`` on that clone, pulled to 8620564, then ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1505 s
+   PASS  clocks       16 of 16 items passed, 2180 s
+   PASS  power        4 of 4 items passed, 2186 s
+   PASS  mutants      2 of 2 items passed, 2549 s
+   PASS  lvs          11 of 11 items passed, 3216 s
+   PASS  drc          3 of 3 items passed, 5317 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=217.07 period_ns=9 setup_slack_ns=0.081365 hold_slack_ns=0.021662 ...
+   SIGNOFF PASS bormio_cmp_fast: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a clone without the locked copy beside it, and passes in the
+working tree. Figures of the release run against the grade's earlier whole run:
+
+===============================  ====================  ====================
+Figure                           8ef685c (whole run)   8620564 (release)
+===============================  ====================  ====================
+Setup at ss                      -0.043 ns             +0.081 ns
+Hold, worst corner               +0.015 ns             +0.022 ns (tt)
+Shift setup at ss                +11.866 ns            +11.468 ns
+Port skew                        0.623 ns              0.246 ns
+Clock-pin slew at tt             143.2 ps              133.3 ps
+Clock latency, skew at ss        8.648, 1.325 ns       7.831, 1.267 ns
+Power on the workload (est.)     225.9 mW              217.1 mW
+Clock power                      38.6 mW               29.9 mW
+Static drop                      0.348%                0.335%
+Cell area                        1,638,167 um2         1,606,698 um2
+Synthesized cells                91,603                91,831
+Coverage, lines and branches     99.84%, 99.59%        99.84%, 99.59%
+Mutants, all and control         100%, 100%            100%, 95%
+===============================  ====================  ====================
