@@ -57,20 +57,20 @@ bormio_cmp_metal,bench_cycles,26270
 bormio_cmp_metal,bench_display_latency_cycles,12
 bormio_cmp_metal,bench_display_pixels_per_cycle,1
 bormio_cmp_metal,bench_reencode_cycles_per_block,3
-bormio_cmp_metal,cell_area_um2,1.58695e+06
+bormio_cmp_metal,cell_area_um2,1.57586e+06
 bormio_cmp_metal,core_area_um2,6.65002e+06
 bormio_cmp_metal,die_area_um2,6.75713e+06
 bormio_cmp_metal,die_aspect,1.5
 bormio_cmp_metal,excepted_endpoints,1500
 bormio_cmp_metal,exceptions,13
-bormio_cmp_metal,hold_slack_ns,0.096155
+bormio_cmp_metal,hold_slack_ns,0.08247
 bormio_cmp_metal,max_delays_ns,30
 bormio_cmp_metal,period_ns,10
-bormio_cmp_metal,power_mw,186.351
-bormio_cmp_metal,setup_slack_ns,0.145526
-bormio_cmp_metal,synth_cells,92984
-bormio_cmp_metal,timed_endpoints,121160
-bormio_cmp_metal,wire_length_um,6.70706e+06
+bormio_cmp_metal,power_mw,186.251
+bormio_cmp_metal,setup_slack_ns,0.088635
+bormio_cmp_metal,synth_cells,93360
+bormio_cmp_metal,timed_endpoints,120934
+bormio_cmp_metal,wire_length_um,6.73463e+06
 bormio_cmp_native,bench_cycles,26238
 bormio_cmp_native,bench_display_latency_cycles,12
 bormio_cmp_native,bench_display_pixels_per_cycle,1
