@@ -146,9 +146,9 @@ ECO layout takes the foundry's late kit update (no dlygate, dlymetal or drive-16
 wire capacitance on met1 to met3 and 8% on met4 and met5) by ECO on the frozen block, with the same
 ports, pins, pin order, outline and logic. The native layout of release 1.1 builds the same RTL on
 the updated kit from synthesis on, with the same ports, pins, pin order and outline and a new
-clock insertion. The spare base and the metal revision of release 1.2 follow below. The metal
-revision is the one to integrate, and every view but the frozen block's is extracted with the
-scaled rules. ``make handoff`` collects the frozen block's views under
+clock insertion. The metal revision of release 1.2 and the 111 MHz grade of release 1.3 follow
+below. The metal revision is the one to integrate, and every view but the frozen block's is
+extracted with the scaled rules. ``make handoff`` collects the frozen block's views under
 ``build/handoff/``, ``make kit-eco-handoff`` the ECO layout's under ``build/handoff_kit_eco/`` and
 ``make native-handoff`` the native layout's under ``build/handoff_native/``, with the same names.
 The native pin list equals release 1.0's byte for byte, which ``make native-handoff`` checks:
@@ -170,17 +170,18 @@ The timing models are written from the functional constraints without their inpu
 corner in a session of its own. Paths through the SRAMs rest on their typical-only Liberty at
 every corner, so those arcs are estimates.
 
-Release 1.2: spare cells and the metal revision
------------------------------------------------
+Release 1.2: the metal revision
+-------------------------------
 
-Release 1.2 has two layouts on the ECO layout's base. The spare base adds 99 islands of spare
-cells on former fill sites and changes nothing else in the base layers. The metal revision takes
-the frame event on those spares in metal and via layers alone. Release 1.2 is commit 5cbc67b, and
-from it on the metal revision is the layout to integrate, with its views from ``make
-metal-handoff``. Both keep the ECO layout's ports,
-pins, pin order and outline, and their pin lists equal release 1.0's byte for byte (``make
-spare-handoff`` and ``make metal-handoff`` check it and write the views under
-``build/handoff_spare/`` and ``build/handoff_metal/``).
+The metal revision adds the frame event to release 1.0's registers and withdraws a re-encoder
+request that the AXI master has not taken when its job stops, so that a stopped job issues no
+further burst and a waiting burst takes a new MAP_BASE. It is built by ``make metal`` from
+``design_metal.json`` through the frozen block's flow and the kit-update ECO, and ``make
+metal-handoff`` writes its views under ``build/metal/handoff_kit_eco/`` and checks that its pin list
+equals release 1.0's byte for byte. Its ports, pins, pin order and outline are the ECO layout's.
+It is signed off and released on commit 70bc8d8.
+Release 1.2's first metal revision, taken in metal on the spare base at commit 5cbc67b, has the
+same registers and pins but not the re-encoder change.
 
 Register map change
 ~~~~~~~~~~~~~~~~~~~
@@ -198,44 +199,35 @@ Register map change
   specification's section "Frame start and map changes" gives which strips read a base written a
   given number of cycles after the event, and the two ways to change maps between frames.
 
-Spare cells and the next metal change
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-Each island holds four each of nand2_2, nor2_2 and inv_2, two each of and2_2, or2_2, a21oi_2,
-o21ai_2, mux2_2 and buf_4, one xnor2_2, one or two sdfrtp_1 scan flops, two diode_2 and two
-conb_1 ties. Instance names begin with ``spare_NNN_``, the island's number, so scripts find them by
-query. Inputs of a free spare are on its island's tie nets and its outputs are open. Every spare
-flop is on a scan chain, ahead of an existing flop and on that flop's clock leaf, with its data
-held low and its reset inactive. The frame event used 25 gates and two flops of four islands next
-to the register file (spare_004 to spare_007).
-
-A later change is taken the same way: write it in the RTL behind a define and synthesize it
-again, map it gate by gate onto free spares with each output wire within its kind's slew reach
-(the specification's reach table at ss with the scaled rules), find the existing nets by tracing
-named registers, and give ``metal/plan.py`` and ``metal/metal.tcl`` the new mapping. The flow
-changes only metal and via layers, connects island diodes where a new net breaks the antenna
-rule, and sign-off's [frozen] table holds the base layers. A spare flop used as a register keeps
-its chain link on its Q.
+The rebuilt metal revision has no spare cells, so a later change of function needs a new run of
+every layer. The spare base's islands and its metal flow stay in the tree outside the build, at
+commit f13b675.
 
 Clock figures of the metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make metal-clock-tree-paths`` with the scaled rules (commit 32e99c9), over the register
-clock pins. The modes give the same figures. The registers' minimum, mean and maximum equal the
-ECO layout's within 6 ps at every corner, so a chip balanced against the ECO layout needs no change
-for the metal revision. The model columns place each timing model behind the functional driving
-cell, as for the native layout.
+From ``make metal-clock-tree-paths`` with the scaled rules on the final layout (commit 0d351a6, DEF
+d986fc41), over the register clock pins. The modes give the same figures. The model columns place
+each timing model behind the functional driving cell. Pin is the clock port's extracted input
+capacitance, root buffer and wire. The rebuilt revision's tree is the frozen flow's with the
+kit-update ECO on it, as in the ECO layout, but from its own placement. Its latest register
+arrival at ss (9.323 ns) comes 0.36 ns after that of release 1.2's first metal revision
+(8.959 ns), so a chip balanced against that revision must be balanced again against these
+figures.
 
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
                                     registers   registers             max
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
-clk    ss      7.074  7.904  8.959  1.140       0.417       6.43      7.149, 8.234
-clk    tt      3.853  4.259  4.875  0.616       0.252       6.20      3.836, 4.409
-clk    ff      2.519  2.763  3.154  0.369       0.163       6.05      2.511, 2.858
-pclk   ss      1.441  1.640  1.767  0.174       0.083       25.04     1.509, 1.677
-pclk   tt      0.779  0.890  0.958  0.098       0.043       23.05     0.806, 0.898
-pclk   ff      0.508  0.585  0.628  0.066       0.027       21.49     0.525, 0.589
+clk    ss      7.157  8.173  9.323  1.413       0.685       9.58      7.336, 8.704
+clk    tt      3.902  4.415  5.053  0.740       0.369       9.06      3.941, 4.663
+clk    ff      2.552  2.870  3.262  0.442       0.208       8.73      2.582, 3.016
+pclk   ss      1.690  1.837  2.006  0.138       0.127       30.75     1.775, 1.902
+pclk   tt      0.909  0.992  1.079  0.074       0.065       27.78     0.942, 1.008
+pclk   ff      0.589  0.645  0.699  0.049       0.038       25.71     0.610, 0.653
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 
 Release 1.3: the 111 MHz grade
@@ -246,8 +238,8 @@ panel, built by ``make fast`` with its views from ``make fast-handoff`` under
 ``build/handoff_fast/``. It drops into the same slot: its outline, pins, pin order and shapes
 equal release 1.0's, and so do its VDD and VSS pins, the met5 strap ends on the east and west
 edges where the chip grid joins the block. Software sees the metal revision's registers, ID and
-fetch schedule cycle for cycle. Release 1.3 is not signed off (README, Release), so these figures
-are for planning and the metal revision stays the layout to integrate.
+fetch schedule cycle for cycle. Release 1.3 is signed off and released on commit 8620564, for the
+90 Hz product. The metal revision stays the layout to integrate for the 60 Hz one.
 
 What the chip changes to take the grade:
 
@@ -256,8 +248,8 @@ What the chip changes to take the grade:
   ns against the mean clock arrival. The hub's clock-to-output and wires must meet them at the
   faster clock, since the block's port paths have no more room than at 100 MHz.
 - The chip's clock tree balances against the grade's own timing models (below). Its latest
-  register arrival at ss is 8.648 ns against the metal revision's 8.959 ns, and its earliest
-  6.626 ns against 7.074 ns.
+  register arrival at ss is 8.445 ns against the metal revision's 9.323 ns, and its earliest
+  6.437 ns against 7.157 ns.
 - The DRAM port's read latency counts in cycles of the faster clock, so a port that answered in L
   edges at 100 MHz answers in about 1.11 L. The fetch schedule and the map-change window of the
   interface specification hold with that L, and every edge of them comes 10% sooner in time.
@@ -267,19 +259,21 @@ What the chip changes to take the grade:
 Clock figures of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make fast-clock-tree-paths`` with the scaled rules (commit 8ef685c), over the register
-clock pins. Both modes give the same figures. The model columns place each timing model behind the
-functional driving cell. The grade's models reach lower than its registers' earliest arrival
-because the base grids' read clocks, which the model includes, hang from an earlier leaf.
+From ``make fast-clock-tree-paths`` with the scaled rules on the released layout (clean clone of
+commit c972ab7, DEF dca39efa), over the register clock pins. Both modes give the same figures. The
+model columns place each timing model behind the functional driving cell. The grade's models reach
+lower than its registers' earliest arrival because the base grids' read clocks, which the model
+includes, hang from an earlier leaf. Pin is the clock port's extracted input capacitance, root
+buffer and wire.
 
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
 Clock  Corner  Min    Mean   Max    Skew, all   Skew, port  Pin (fF)  Model min,
                                     registers   registers             max
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============
-clk    ss      6.626  7.921  8.648  1.325       0.983       7.26      5.462, 7.996
-clk    tt      3.636  4.305  4.691  0.672       0.517       6.85      2.958, 4.275
-clk    ff      2.363  2.803  3.060  0.449       0.340       6.61      1.947, 2.781
-pclk   ss      1.616  1.734  1.846  0.060       0.045       12.34     1.649, 1.712
-pclk   tt      0.877  0.945  1.006  0.037       0.027       11.40     0.880, 0.917
-pclk   ff      0.575  0.622  0.663  0.027       0.019       10.58     0.574, 0.602
+clk    ss      6.437  7.826  8.445  1.330       0.438       7.94      5.965, 7.738
+clk    tt      3.511  4.264  4.586  0.706       0.232       7.45      3.222, 4.164
+clk    ff      2.263  2.757  2.970  0.469       0.152       7.16      2.098, 2.728
+pclk   ss      1.623  1.762  1.890  0.097       0.097       7.83      1.672, 1.758
+pclk   tt      0.879  0.955  1.020  0.049       0.046       7.39      0.890, 0.940
+pclk   ff      0.573  0.625  0.669  0.036       0.032       7.09      0.579, 0.616
 =====  ======  =====  =====  =====  ==========  ==========  ========  ============

@@ -75,6 +75,72 @@ scripted stage after the ECO (``metal/chain_end.tcl``) swaps the last two flops 
 moving only their scan pins and the scan output's first load, repairs hold on the new scan wires
 at the fast corner with the scaled rules, and routes only the changed nets.
 
+The stage gives DEF d986fc41, on which every project script of the metal revision passed in the
+working tree at commit 70bc8d8 (``make bench-revision-negative bench-withdraw-negative
+metal-banned-negative metal-checks``): no banned instance, utilization 55.9% at the floorplan and
+69.7% placed on average with the densest tile at +6.0 points, 8 chains of 3,055 and 3,056 flops
+flushed, the clock-tree report, dout load 3.46 fF of wire and 5.15 fF in all, four-state reset
+simulation on the netlist and on the RTL with the defines, equivalence with the RTL (EQUIVALENT),
+and the pin list equal to release 1.0's, with each negative case failing as it must.
+
+Release run of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bormio_cmp_metal.toml --record`` on the figure checks alone wrote the rebuilt
+revision's figures (commit 70bc8d8). A clean clone of commit b8347fb rebuilt the revision with
+``make gds metal`` to the same DEF (d986fc41), was pulled to 70bc8d8, and ``signoff run
+signoff/bormio_cmp_metal.toml --release`` there ended:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 519 s
+   PASS  frozen       6 of 6 items passed, 678 s
+   PASS  clocks       16 of 16 items passed, 898 s
+   PASS  mutants      2 of 2 items passed, 1740 s
+   PASS  lvs          11 of 11 items passed, 1812 s
+   PASS  drc          3 of 3 items passed, 2865 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=186.25 period_ns=10 setup_slack_ns=0.088635 hold_slack_ns=0.08247 ...
+   SIGNOFF PASS bormio_cmp_metal: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The [frozen] check against the revision's own frozen-flow layout counted 3,849 cells added, 412
+removed, 1,526 resized and 317 moved by the ECO and the chain-end stage, with no change of ports,
+pins, pin order, outline or logic beyond the three listed cells. One control mutant survived:
+
+.. code-block:: text
+
+   note: survivor 109 (control): rtl/cmp_reencode.sv:231: u_reencode.grid_written stuck at 1 in 'grid_written && grid_index == 5'(i)', in the logic of u_reencode.top_point
+
+We read it as equivalent, though sign-off did not prove it. ``grid_field`` and ``grid_index``
+load together on each grid word, so with the mutant ``top_point[5]`` reloads the value that it
+already holds. The only other case is a job start after a job stopped with index 5 in the
+register, and there the new job writes ``top_point[5]`` again before index 21 reads it. No bench
+test can catch it, so it stays listed here and control mutants read 95% (limit 70%). The grade's
+release run on commit 8620564 gave the same 95%.
+
+Figures of the rebuilt revision against release 1.2's first metal revision:
+
+===============================  ====================  ====================
+Figure                           b60bf88 (whole run)   70bc8d8 (release)
+===============================  ====================  ====================
+Setup at ss                      +0.146 ns             +0.089 ns
+Hold at ff                       +0.096 ns             +0.082 ns
+Shift setup at ss                +11.355 ns            +12.016 ns
+Port skew at ss                  0.200 ns              0.359 ns
+Clock-pin slew at tt             144.7 ps              146.1 ps
+Clock mean, skew at ss (paths)   7.904, 1.140 ns       8.173, 1.413 ns
+Power on the workload (est.)     186.35 mW             186.25 mW
+Clock power                      17.75 mW              17.56 mW
+Static drop                      0.297%                0.295%
+Cell area                        1,586,953 um2         1,575,858 um2
+Synthesized cells                92,984                93,360
+Coverage, lines and branches     99.8%, 99.6%          99.84%, 99.59%
+Mutants, all and control         100%, 100%            100%, 95%
+===============================  ====================  ====================
+
+The clock rows come from ``make metal-clock-tree-paths`` over the register clock pins, the rest
+from sign-off.
+
 111 MHz grade, rebuilt
 ----------------------
 
@@ -148,3 +214,14 @@ Synthesized cells                91,603                91,831
 Coverage, lines and branches     99.84%, 99.59%        99.84%, 99.59%
 Mutants, all and control         100%, 100%            100%, 95%
 ===============================  ====================  ====================
+
+Constant outputs
+----------------
+
+The structure check now allows a constant output on ``axi_arid[3]``, ``axi_arid[2]`` and
+``axi_arid[1]`` alone (commit 5700774). It passed, with 17 listed constant outputs, on each layout
+that was built this round: the release runs of the metal revision (70bc8d8) and the grade (8620564),
+and ``signoff run --only structure`` on the frozen block (DEF f148db07), the ECO layout (4d24797d)
+and the native layout (634a8373) in the working tree at commit 70bc8d8.
+The spare base, built at commit f13b675 alone, was not run again.
+

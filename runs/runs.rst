@@ -75,12 +75,35 @@ fast 2, flow            350b353  routed ECO  -0.336      -7.365    +0.039     0 
 sign-off, fast 2        350b353  routed ECO  -0.317      -0.796    +0.002     n/a       n/a       n/a
 fast 3, flow            68bef04  routed ECO  -0.146      -0.560    +0.051     0         0         4.922
 sign-off, fast          8ef685c  routed ECO  -0.043      -0.123    +0.015     n/a       0         4.922
+metal 2, flow           9f0605e  placement   +0.267      0         n/a        n/a       n/a       4.791
+metal 2, flow           9f0605e  clock tree  +0.387      0         +0.150     n/a       n/a       4.838
+metal 2, flow           9f0605e  routed      +0.370      0         +0.055     0         0         n/a
+metal 2, flow           9f0605e  routed ECO  +0.254      0         +0.139     0         0         4.863
+metal 2, kit ECO        9f0605e  kit ECO     +0.031      0         +0.094     0         0         n/a
+sign-off, metal 2       9f0605e  kit ECO     +0.089      n/a       +0.082     n/a       n/a       n/a
+metal 3, kit ECO        cfdce01  kit ECO     -0.215      -2.914    +0.025     0         0         4.873
+metal 4, chain end      0d351a6  chain end   +0.064      0         +0.091     0         0         n/a
+sign-off, metal         b8347fb  chain end   +0.089      n/a       +0.082     n/a       n/a       n/a
+release, metal          70bc8d8  chain end   +0.089      n/a       +0.082     n/a       0         n/a
+fast 4, flow            f1f750c  placement   +0.643      0         n/a        n/a       n/a       4.836
+fast 4, flow            f1f750c  clock tree  +0.055      0         +0.047     n/a       n/a       4.874
+fast 4, flow            f1f750c  routed      +0.115      0         +0.040     0         0         n/a
+fast 4, flow            f1f750c  routed ECO  +0.078      0         +0.019     0         0         4.890
+sign-off, fast 4        f1f750c  routed ECO  +0.081      n/a       -0.001     n/a       n/a       n/a
+sign-off, fast 5        2ab2a63  input ECO   +0.081      n/a       -0.049     n/a       n/a       n/a
+sign-off, fast 6        30f02b4  input ECO   +0.081      n/a       +0.022     n/a       n/a       n/a
+release, fast           8620564  input ECO   +0.081      n/a       +0.022     n/a       0         4.890
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 The fast rows are the 111 MHz grade at 9.0 ns (runs/fast.rst). Its trial row at the clock tree
 is the class table's figure at ss with the functional constraints. The numbered sign-off rows ran
-slack and electrical alone (``--only``), the last row is the whole ``--record`` run, and their TNS
-is sign-off's sum over the missing endpoints.
+slack and electrical alone (``--only``), the row on 8ef685c is the whole ``--record`` run, and their TNS
+is sign-off's sum over the missing endpoints. The rows from metal 2 and fast 4 on are the two
+layouts rebuilt with the re-encoder's withdrawal of requests (runs/renc_withdraw.rst). Their hold
+is the worst over ff and tt, since the grade's fast 4 and 5 missed at tt. The sign-off row of the
+rebuilt metal revision recorded its figures with ``--record`` on the figure checks alone. The two
+release rows on 8620564 and 70bc8d8 are the ``--release`` runs of the grade and of the metal
+revision on clean clones, after their figures were recorded.
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
 356265d that were not committed, and the rows of the second native build (native 2) between
@@ -129,6 +152,8 @@ Records
 - Release 1.2, the spare base and the metal revision, with their release runs on commit 5cbc67b:
   release_1_2.rst.
 - Release 1.3, the 111 MHz grade: its trial, three attempts and whole sign-off: fast.rst.
+- The re-encoder's withdrawal of requests at a stop, the metal revision and the grade rebuilt with
+  it, and the release runs of both: renc_withdraw.rst.
 
 Trial placement
 ---------------
