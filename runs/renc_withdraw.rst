@@ -222,6 +222,7 @@ The structure check now allows a constant output on ``axi_arid[3]``, ``axi_arid[
 ``axi_arid[1]`` alone (commit 5700774). It passed, with 17 listed constant outputs, on each layout
 that was built this round: the release runs of the metal revision (70bc8d8) and the grade (8620564),
 and ``signoff run --only structure`` on the frozen block (DEF f148db07), the ECO layout (4d24797d)
-and the native layout (634a8373) in the working tree at commit 70bc8d8.
-The spare base, built at commit f13b675 alone, was not run again.
+and the native layout (634a8373) in the working tree at commit 70bc8d8, and on the spare base
+(62a6b9d0), rebuilt by ``make spare`` in a clone at commit f13b675, which already holds the
+narrowed allow. Each DEF equals the one of its earlier whole sign-off.
 
