@@ -226,3 +226,23 @@ and the native layout (634a8373) in the working tree at commit 70bc8d8, and on t
 (62a6b9d0), rebuilt by ``make spare`` in a clone at commit f13b675, which already holds the
 narrowed allow. Each DEF equals the one of its earlier whole sign-off.
 
+Frozen block and ECO layout, release bars again
+-----------------------------------------------
+
+A clean clone of commit ff67037 ran ``make signoff SIGNOFF_LAYOUTS="frozen eco"
+SIGNOFF_FLAGS=--release``. It rebuilt the frozen block and the ECO layout to DEFs f148db07 and
+4d24797d, ran sign-off with the release bars on both configurations, and then ran the project's
+scripts on each layout. The make ended with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS bormio_cmp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS bormio_cmp_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The figures equal their records (frozen setup +0.264 ns and hold +0.144 ns, 183.94 mW; ECO
++0.149 ns and +0.096 ns, 186.08 mW). The scripts passed on both layouts: the floorplan checks, scan
+flush, clock-tree report, dout load (3.36 fF and 3.57 fF of wire), four-state reset simulation,
+the extraction check, the banned count, and routed equivalence (EQUIVALENT). The two negative cases
+failed as they must (extraction check 0 of 5 layers scaled, 1,338 banned instances on the frozen
+layout).
+

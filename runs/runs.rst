@@ -93,6 +93,8 @@ sign-off, fast 4        f1f750c  routed ECO  +0.081      n/a       -0.001     n/
 sign-off, fast 5        2ab2a63  input ECO   +0.081      n/a       -0.049     n/a       n/a       n/a
 sign-off, fast 6        30f02b4  input ECO   +0.081      n/a       +0.022     n/a       n/a       n/a
 release, fast           8620564  input ECO   +0.081      n/a       +0.022     n/a       0         4.890
+release, frozen         ff67037  routed ECO  +0.264      n/a       +0.144     n/a       0         4.787
+release, kit ECO        ff67037  kit ECO     +0.149      n/a       +0.096     n/a       0         4.791
 ======================  =======  ==========  ==========  ========  =========  ========  ========  ==========
 
 The fast rows are the 111 MHz grade at 9.0 ns (runs/fast.rst). Its trial row at the clock tree
@@ -103,7 +105,8 @@ layouts rebuilt with the re-encoder's withdrawal of requests (runs/renc_withdraw
 is the worst over ff and tt, since the grade's fast 4 and 5 missed at tt. The sign-off row of the
 rebuilt metal revision recorded its figures with ``--record`` on the figure checks alone. The two
 release rows on 8620564 and 70bc8d8 are the ``--release`` runs of the grade and of the metal
-revision on clean clones, after their figures were recorded.
+revision on clean clones, after their figures were recorded. The release rows on ff67037 ran the
+frozen block and the ECO layout again with the release bars, in one ``make signoff``.
 
 Rows with the commit none ran the native build on clock-tree scripts between commits 8284d03 and
 356265d that were not committed, and the rows of the second native build (native 2) between
